@@ -93,7 +93,7 @@ $(BUILD)/grid.odb: $(STAMPS)/grid.hash
 grid: $(BUILD)/grid.odb
 
 # ================================================================== placement
-PLACE_INPUTS = $(BUILD)/grid.odb flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/stitch.tcl $(SDC_FILE)
+PLACE_INPUTS = $(BUILD)/grid.odb flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/reset_tree.tcl $(SDC_FILE)
 
 $(STAMPS)/place.hash: $(BUILD)/grid.odb FORCE
 	@$(call hash_inputs,$(PLACE_INPUTS),place)
@@ -122,8 +122,10 @@ CLOCK_SPEF     ?=
 
 .PHONY: scan-shift xcheck clock-report targets
 
-scan-shift: $(BUILD)/placed.odb
-	timeout $(TIMEOUT) scripts/scan_shift.sh $(BUILD)/placed.odb $(REPORT_DIR)/scan_chains.txt
+SCAN_DB ?= $(BUILD)/placed.odb
+
+scan-shift: $(SCAN_DB)
+	timeout $(TIMEOUT) scripts/scan_shift.sh $(SCAN_DB) $(REPORT_DIR)/scan_chains.txt
 
 xcheck:
 	timeout $(TIMEOUT) scripts/xcheck.sh
@@ -148,7 +150,8 @@ SIGNOFF_OUT ?= build/signoff/ztf_engine
 
 signoff: $(FINAL).gds
 	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >$(BUILD)/signoff.status
-	$(MAKE) --no-print-directory scan-shift xcheck clock-report
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb
+	$(MAKE) --no-print-directory xcheck clock-report
 	$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
 	test "$$(cat $(BUILD)/signoff.status)" = 0
 

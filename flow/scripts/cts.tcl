@@ -46,13 +46,17 @@ foreach inst [$block getInsts] {
 }
 set centre_x [expr {($west_edge + $east_edge) / 2.0}]
 
-# Each side column has a tap in each half. The centre column has two
-# taps per band in four bands, one band to every pair of lane strips.
-set centre_bands 4
-set band_height [expr {($core_ury - $core_lly) / $centre_bands}]
+# Each side column has a tap in each half. The centre column is cut
+# into tiles, four columns by six bands, with a tap in each, so that the
+# tree builder works on a tile of about 300 by 260 um. Each quadrant hub
+# then drives three bands of two tiles and one side tap, seven loads.
+set centre_columns 4
+set centre_bands   6
+set band_height  [expr {($core_ury - $core_lly) / $centre_bands}]
+set column_width [expr {($east_edge - $west_edge) / $centre_columns}]
 
 proc region_of {x y} {
-    global west_edge east_edge centre_x core_lly core_mid_y band_height centre_bands
+    global west_edge east_edge core_lly core_mid_y band_height centre_bands column_width centre_columns
     set half [expr {$y < $core_mid_y ? "s" : "n"}]
     if {$x < $west_edge} {
         return west_$half
@@ -60,30 +64,140 @@ proc region_of {x y} {
     if {$x > $east_edge} {
         return east_$half
     }
-    set band [expr {min($centre_bands - 1, int(($y - $core_lly) / $band_height))}]
-    set side [expr {$x < $centre_x ? "w" : "e"}]
-    return centre_${band}$side
+    set band   [expr {max(0, min($centre_bands - 1, int(($y - $core_lly) / $band_height)))}]
+    set column [expr {max(0, min($centre_columns - 1, int(($x - $west_edge) / $column_width)))}]
+    return centre_${band}_$column
 }
 
 # Each hub serves one quadrant of the die.
 proc hub_of {region} {
-    global centre_bands
+    global centre_bands centre_columns
     if {[regexp {^(west|east)_(n|s)$} $region -> column half]} {
         return [expr {$column eq "west" ? "${half}w" : "${half}e"}]
     }
-    regexp {^centre_([0-9]+)(w|e)$} $region -> band side
+    regexp {^centre_([0-9]+)_([0-9]+)$} $region -> band column
     set half [expr {$band < $centre_bands / 2 ? "s" : "n"}]
+    set side [expr {$column < $centre_columns / 2 ? "w" : "e"}]
     return $half$side
 }
 
-# ================================================================== clock sinks
-set clk_net [[$block findBTerm clk] getNet]
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 
+# ================================================================== clock gate clones
+# A clock gate whose registers spread over several tiles would take its
+# own tree across them from one point, and that tree came to 1.0 to
+# 1.5 ns below the gate, against 0.5 to 0.9 ns for the free registers
+# below a tap. Each such gate is therefore cloned once for each tile
+# that holds at least clone_min of its registers; smaller groups join
+# the nearest larger one. A clone takes the same clock, enable and test
+# enable, and sits at the centre of its group.
+set clk_net    [[$block findBTerm clk] getNet]
+set gate_cell  sg13g2_slgcp_1
+set clone_min  8
+set clone_count 0
+set clone_report {}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell || [[$inst findITerm CLK] getNet] ne $clk_net} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set groups {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        lassign [centre_of [$iterm getInst]] x y
+        dict lappend groups [region_of $x $y] [list $iterm $x $y]
+    }
+    set large {}
+    set small {}
+    dict for {region members} $groups {
+        if {[llength $members] >= $clone_min} {
+            dict set large $region $members
+        } else {
+            dict set small $region $members
+        }
+    }
+    if {[dict size $large] < 2} {
+        continue
+    }
+    # Small groups join the large group whose members lie nearest.
+    dict for {region members} $small {
+        foreach member $members {
+            lassign $member iterm x y
+            set best {}
+            set best_distance 1e12
+            dict for {target target_members} $large {
+                foreach other $target_members {
+                    set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
+                    if {$distance < $best_distance} {
+                        set best_distance $distance
+                        set best $target
+                    }
+                }
+            }
+            dict lappend large $best $member
+        }
+    }
+    # The original gate keeps the largest group.
+    set keep {}
+    set keep_size 0
+    dict for {region members} $large {
+        if {[llength $members] > $keep_size} {
+            set keep $region
+            set keep_size [llength $members]
+        }
+    }
+    set enable [[$inst findITerm GATE] getNet]
+    set test   [[$inst findITerm SCE] getNet]
+    set index 0
+    dict for {region members} $large {
+        if {$region eq $keep} {
+            continue
+        }
+        incr index
+        incr clone_count
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        $clone setLocation [expr {[dbu $x] - [[$inst getMaster] getWidth] / 2}] [expr {[dbu $y] - [[$inst getMaster] getHeight] / 2}]
+        $clone setPlacementStatus PLACED
+        [$clone findITerm CLK] connect $clk_net
+        [$clone findITerm GATE] connect $enable
+        [$clone findITerm SCE] connect $test
+        set clone_net [odb::dbNet_create $block [$gated getName]_clone$index]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        lappend clone_report [format "%-64s %-14s %5d" [$clone getName] $region [llength $members]]
+    }
+    lappend clone_report [format "%-64s %-14s %5d" [$inst getName] $keep [llength [dict get $large $keep]]]
+}
+global_connect
+detailed_placement
+puts "cts: $clone_count clock gate clones"
+
+# ================================================================== clock sinks
 set sinks {}
 foreach iterm [$clk_net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [centre_of [$iterm getInst]] x y
     dict lappend sinks [region_of $x $y] [list $iterm $x $y]
 }
 
@@ -91,7 +205,7 @@ foreach iterm [$clk_net getITerms] {
 # plain tree of its own.
 set gated_nets [list [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    if {[[$inst getMaster] getName] eq $gate_cell} {
         set net [[$inst findITerm GCLK] getNet]
         if {$net ne "NULL"} {
             lappend gated_nets [$net getName]
@@ -208,7 +322,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 250 -apply_ndr none -balance_levels
 
 detailed_placement
 global_connect
@@ -216,6 +330,11 @@ global_connect
 set report [open $::env(REPORT_DIR)/cts_taps.txt w]
 puts $report [format "%-12s %-4s %8s %8s %6s" region hub x y sinks]
 puts $report [join $tap_report "\n"]
+close $report
+
+set report [open $::env(REPORT_DIR)/cts_clones.txt w]
+puts $report [format "%-64s %-14s %5s" gate tile sinks]
+puts $report [join $clone_report "\n"]
 close $report
 
 # ================================================================== timing after the tree
@@ -337,7 +456,12 @@ proc insert_chain {load cells} {
     global delay_count
     set block [ord::get_db_block]
     set net   [$load getNet]
-    lassign [[$load getInst] getLocation] x y
+    # The chain sits at the load pin, not at the cell's origin, which for
+    # an SRAM lies hundreds of um from its clock pin.
+    lassign [$load getAvgXY] found x y
+    if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+    }
     $load disconnect
     set current $net
     foreach cell $cells {
@@ -439,7 +563,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_buffer_percent 20
 

@@ -13,42 +13,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ================================================================== grid vias
-# The grid joins every core Metal5 strap to the rail below it by one via
-# stack along its whole length. Its Metal2 to Metal4 pads then form a
-# wall that no vertical wire can cross, every 37.8 um, and global
-# routing cannot converge. Each such stack is replaced by 4 um stacks
-# every 25.2 um, which keeps the rail joined to its strap. A grid
-# without long stacks passes through unchanged.
-set stack_pitch [expr {round(25.2 * $dbu)}]
-set long_stacks 0
-set short_stacks 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
-                continue
-            }
-            if {![regexp {^(via[1-4]_[2-5])_([0-9]+)_440_} [[$sbox getBlockVia] getName] -> stem length] || $length < 20000} {
-                continue
-            }
-            set short [$block findVia ${stem}_4000_440_1_10_410_410]
-            if {$short eq "NULL"} {
-                error "global_route: no 4 um via for $stem in the grid"
-            }
-            set origin_y [lindex [$sbox getViaXY] 1]
-            set type     [$sbox getWireShapeType]
-            set x_max    [$sbox xMax]
-            for {set x [expr {[$sbox xMin] + 2 * $dbu + $stack_pitch / 2}]} {$x + 2 * $dbu <= $x_max} {incr x $stack_pitch} {
-                odb::dbSBox_create $swire $short $x $origin_y $type
-                incr short_stacks
-            }
-            odb::dbSBox_destroy $sbox
-            incr long_stacks
-        }
-    }
-}
-puts "global_route: $long_stacks long grid vias replaced by $short_stacks short ones"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -74,6 +38,44 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
 
+# ================================================================== repair
+# Timing is repaired once more on the global route's parasitics, which
+# see the detours around the macro halos that the placement estimate
+# misses. repair_design is left out here: on these parasitics it
+# legalised the whole block after every buffer (one a minute). Wire
+# length is bounded at placement instead. scan_en and test_mode stay
+# free, so that the shift paths get hold repair too, and the wrappers'
+# hold cells are released for the repair and must come out unchanged.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set hold_cells [$inst getName] [[$inst getMaster] getName]
+        $inst setDoNotTouch 0
+    }
+}
+
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -repair_tns 50 -max_iterations 600
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+global_connect
+
+dict for {name master} $hold_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        error "global_route: hold cell $name was removed or resized"
+    }
+    $inst setDoNotTouch 1
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # ================================================================== antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
@@ -81,10 +83,6 @@ global_connect
 check_antennas -report_file $::env(REPORT_DIR)/grt_antennas.txt
 
 # ================================================================== reports
-# Timing is repaired after the tree on placement parasitics only. On
-# global-route parasitics this version of repair_design legalises the
-# whole block after every buffer it adds (three buffers in 14 minutes
-# here), so this stage reports and leaves the repair to the tree stage.
 estimate_parasitics -global_routing
 
 set report $::env(REPORT_DIR)/grt_timing.txt

@@ -37,9 +37,14 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 # ================================================================== scan chains
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 
+# ================================================================== reset release
+source $::env(FLOW_DIR)/scripts/reset_tree.tcl
+build_reset_trees
+global_connect
+
 # ================================================================== repair
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 repair_timing -setup -skip_last_gasp
 
 # ================================================================== legalisation
@@ -49,6 +54,8 @@ check_placement -verbose
 
 # Cells added by repair get their supplies from the grid's rules.
 global_connect
+
+release_reset_trees
 
 dict for {name master} $hold_cells {
     set inst [$block findInst $name]
