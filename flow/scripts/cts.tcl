@@ -423,6 +423,17 @@ proc branches {tap_nets} {
                 lappend result [list $iterm macro [list $iterm]]
                 continue
             }
+            # A tap with few sinks may drive a gate or a register
+            # without a buffer between.
+            set master [[$inst getMaster] getName]
+            if {$master eq "sg13g2_slgcp_1"} {
+                lappend result [list $iterm gate [lindex [cone [[$inst findITerm GCLK] getNet]] 0]]
+                continue
+            }
+            if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend result [list $iterm registers [list $iterm]]
+                continue
+            }
             lassign [cone [[$inst findITerm X] getNet]] sinks gates
             if {[llength $gates] == 0 && [llength $sinks] > 0} {
                 set macro_sinks 0
