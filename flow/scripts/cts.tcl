@@ -8,6 +8,15 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 load_stage $::env(INPUT)
 load_constraints
 
+# The kit's clock wire estimate has about four times the resistance of
+# Metal4, and the routed trunk of the first route reached its taps in
+# 1.1 ns where this estimate gave 1.75 ns. The tree's long nets route
+# on Metal4 and Metal5, so the estimate takes Metal4.
+proc clock_wire_rc {} {
+    set_wire_rc -clock -layer Metal4
+}
+clock_wire_rc
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -46,10 +55,12 @@ foreach inst [$block getInsts] {
 }
 set centre_x [expr {($west_edge + $east_edge) / 2.0}]
 
-# Each side column has a tap in each half. The centre column is cut
-# into tiles, four columns by six bands, with a tap in each, so that the
-# tree builder works on a tile of about 300 by 260 um. Each quadrant hub
-# then drives three bands of two tiles and one side tap, seven loads.
+# Each half of a side column is cut in two, across the column, since its
+# registers lie in long channels between the macros. The centre column
+# is cut into tiles, four columns by six bands, with a tap in each, so
+# that the tree builder works on a tile of about 300 by 260 um. Each
+# quadrant hub then drives three bands of two tiles and two side taps,
+# eight loads.
 set centre_columns 4
 set centre_bands   6
 set band_height  [expr {($core_ury - $core_lly) / $centre_bands}]
@@ -57,12 +68,13 @@ set column_width [expr {($east_edge - $west_edge) / $centre_columns}]
 
 proc region_of {x y} {
     global west_edge east_edge core_lly core_mid_y band_height centre_bands column_width centre_columns
+    global core_llx core_urx
     set half [expr {$y < $core_mid_y ? "s" : "n"}]
     if {$x < $west_edge} {
-        return west_$half
+        return west_${half}_[expr {$x < ($core_llx + $west_edge) / 2.0 ? 0 : 1}]
     }
     if {$x > $east_edge} {
-        return east_$half
+        return east_${half}_[expr {$x < ($east_edge + $core_urx) / 2.0 ? 0 : 1}]
     }
     set band   [expr {max(0, min($centre_bands - 1, int(($y - $core_lly) / $band_height)))}]
     set column [expr {max(0, min($centre_columns - 1, int(($x - $west_edge) / $column_width)))}]
@@ -72,7 +84,7 @@ proc region_of {x y} {
 # Each hub serves one quadrant of the die.
 proc hub_of {region} {
     global centre_bands centre_columns
-    if {[regexp {^(west|east)_(n|s)$} $region -> column half]} {
+    if {[regexp {^(west|east)_(n|s)_[01]$} $region -> column half]} {
         return [expr {$column eq "west" ? "${half}w" : "${half}e"}]
     }
     regexp {^centre_([0-9]+)_([0-9]+)$} $region -> band column
@@ -324,6 +336,67 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -apply_ndr none -balance_levels
 
+# ================================================================== fanout
+# On a net whose sinks lie in a thin strip the tree builder can leave a
+# buffer with 16 to 32 loads, over the kit's limit of 8. Such loads are
+# split in halves along the longer side of their box until each group
+# has at most 8, with a buffer at the centre of each group. The branch
+# balance below then evens out the added level.
+source $::env(FLOW_DIR)/scripts/reset_tree.tcl
+set split_count 0
+proc split_fanout {net} {
+    global split_count
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [reset_tree_position $iterm] x y
+            lappend items [list $iterm $x $y]
+        }
+    }
+    while {[llength $items] > 8} {
+        set next {}
+        foreach group [reset_tree_split $items] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+            incr split_count
+            set inst [odb::dbInst_create $block $master clk_split_$split_count]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            set group_net [odb::dbNet_create $block clk_split_${split_count}_net]
+            $group_net setSigType CLOCK
+            [$inst findITerm X] connect $group_net
+            foreach item $group {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $group_net
+            }
+            lappend next [list [$inst findITerm A] $x $y]
+        }
+        set items $next
+    }
+    foreach item $items {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+    }
+}
+
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 8} {
+        split_fanout $net
+    }
+}
+puts "cts: $split_count buffers split clock nets over a fanout of 8"
+
 detailed_placement
 global_connect
 
@@ -342,6 +415,7 @@ close $report
 # read again once the tree exists.
 set ::clock_tree_built 1
 load_constraints
+clock_wire_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
