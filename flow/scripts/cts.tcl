@@ -30,61 +30,41 @@ proc dbu {value} {
 }
 
 # ================================================================== regions
-# The macro columns are found from the placed SRAMs, the centre column
-# lies between their halos.
-set core_llx [micron [$core xMin]]
-set core_lly [micron [$core yMin]]
-set core_urx [micron [$core xMax]]
-set core_ury [micron [$core yMax]]
-set core_mid_x [expr {($core_llx + $core_urx) / 2.0}]
-set core_mid_y [expr {($core_lly + $core_ury) / 2.0}]
-set halo_x 40.0
-
-set west_edge $core_llx
-set east_edge $core_urx
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[micron [$box xMin]] < $core_mid_x} {
-        set west_edge [expr {max($west_edge, [micron [$box xMax]] + $halo_x)}]
-    } else {
-        set east_edge [expr {min($east_edge, [micron [$box xMin]] - $halo_x)}]
-    }
-}
+# The macro columns and the free slots between their macros are found
+# from the placed SRAMs (regions.tcl); the centre column lies between
+# their halos.
+source $::env(FLOW_DIR)/scripts/regions.tcl
+regions_init
 set centre_x [expr {($west_edge + $east_edge) / 2.0}]
 
-# Each half of a side column is cut in two, across the column, since its
-# registers lie in long channels between the macros. The centre column
-# is cut into tiles, four columns by six bands, with a tap in each, so
-# that the tree builder works on a tile of about 300 by 260 um. Each
-# quadrant hub then drives three bands of two tiles and two side taps,
-# eight loads.
+# Each free slot of a side column (a channel or gap between macros) gets
+# a tap of its own, since the SRAMs block Metal1 to Metal4 and a tree
+# spanning two slots must run round the macros between them. The centre
+# column is cut into tiles, four columns by six bands, with a tap in
+# each, so that the tree builder works on a tile of about 300 by 260 um.
+# Each quadrant hub drives three bands of two tiles and the side slots
+# whose taps lie in its half; a hub over 8 loads is split below.
 set centre_columns 4
 set centre_bands   6
 set band_height  [expr {($core_ury - $core_lly) / $centre_bands}]
 set column_width [expr {($east_edge - $west_edge) / $centre_columns}]
 
 proc region_of {x y} {
-    global west_edge east_edge core_lly core_mid_y band_height centre_bands column_width centre_columns
-    global core_llx core_urx
-    set half [expr {$y < $core_mid_y ? "s" : "n"}]
-    if {$x < $west_edge} {
-        return west_${half}_[expr {$x < ($core_llx + $west_edge) / 2.0 ? 0 : 1}]
-    }
-    if {$x > $east_edge} {
-        return east_${half}_[expr {$x < ($east_edge + $core_urx) / 2.0 ? 0 : 1}]
+    global west_edge east_edge core_lly band_height centre_bands column_width centre_columns
+    if {$x < $west_edge || $x > $east_edge} {
+        return [slot_of $x $y]
     }
     set band   [expr {max(0, min($centre_bands - 1, int(($y - $core_lly) / $band_height)))}]
     set column [expr {max(0, min($centre_columns - 1, int(($x - $west_edge) / $column_width)))}]
     return centre_${band}_$column
 }
 
-# Each hub serves one quadrant of the die.
-proc hub_of {region} {
-    global centre_bands centre_columns
-    if {[regexp {^(west|east)_(n|s)_[01]$} $region -> column half]} {
+# Each hub serves one quadrant of the die. A side slot goes by the height
+# of its tap.
+proc hub_of {region y} {
+    global centre_bands centre_columns core_mid_y
+    if {[regexp {^(west|east)_[0-9]+$} $region -> column]} {
+        set half [expr {$y < $core_mid_y ? "s" : "n"}]
         return [expr {$column eq "west" ? "${half}w" : "${half}e"}]
     }
     regexp {^centre_([0-9]+)_([0-9]+)$} $region -> band column
@@ -93,9 +73,16 @@ proc hub_of {region} {
     return $half$side
 }
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+# A sink is placed by its pin, which for an SRAM lies on the edge that
+# faces its channel, not at the macro's centre.
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [micron $x] [micron $y]]
 }
 
 # ================================================================== clock gate clones
@@ -125,7 +112,7 @@ foreach inst [$block getInsts] {
         if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
-        lassign [centre_of [$iterm getInst]] x y
+        lassign [pin_location $iterm] x y
         dict lappend groups [region_of $x $y] [list $iterm $x $y]
     }
     set large {}
@@ -209,7 +196,7 @@ puts "cts: $clone_count clock gate clones"
 # ================================================================== clock sinks
 set sinks {}
 foreach iterm [$clk_net getITerms] {
-    lassign [centre_of [$iterm getInst]] x y
+    lassign [pin_location $iterm] x y
     dict lappend sinks [region_of $x $y] [list $iterm $x $y]
 }
 
@@ -283,7 +270,8 @@ set trunk_nets   [list $root_net $repeater_net $hub_net]
 set tap_nets {}
 set taps_of_hub {}
 dict for {region members} $sinks {
-    dict lappend taps_of_hub [hub_of $region] [list $region [tap_location $members]]
+    set location [tap_location $members]
+    dict lappend taps_of_hub [hub_of $region [lindex $location 1]] [list $region $location]
 }
 
 set tap_report {}
@@ -648,7 +636,7 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 estimate_parasitics -placement
 
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_buffer_percent 20
 

@@ -38,13 +38,14 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 
 # ================================================================== reset release
+source $::env(FLOW_DIR)/scripts/regions.tcl
 source $::env(FLOW_DIR)/scripts/reset_tree.tcl
 build_reset_trees
 global_connect
 
 # ================================================================== repair
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
 
 # ================================================================== legalisation

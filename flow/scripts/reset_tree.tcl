@@ -3,14 +3,15 @@
 # Placed buffer tree for the engine reset's release
 # ------------------------------------------------------------------
 #
-# Sourced by place.tcl after global placement. The engine reset reaches
+# Sourced by place.tcl after global placement, with regions.tcl. The engine reset reaches
 # about 7,000 reset pins over the whole die. Left to repair_design, its
 # net became a chain of 13 buffers, most of them sg13g2_buf_1, and the
 # release took 7.25 ns against a 7.52 ns period (recovery -0.29 ns
 # placed, -1.25 ns routed). Here the buffers on every large reset net
 # are removed and a tree of at most 8 loads a buffer is built by
 # splitting the loads in halves along the longer side of their box,
-# bottom up, with a buffer at the centre of each group. The tree's
+# bottom up, with a buffer at the centre of each group. The two lowest
+# levels split each slot of a macro column apart (regions.tcl). The tree's
 # nets are held dont_touch through this stage's repair and released at
 # its end, so that later repair may size its buffers.
 
@@ -126,7 +127,21 @@ proc build_reset_tree {root_net prefix} {
     while {[llength $items] > $::reset_tree_fanout} {
         set master [$db findMaster [expr {$level == 0 ? $::reset_tree_leaf_cell : $::reset_tree_cell}]]
         set next {}
-        foreach group [reset_tree_split $items] {
+        # The two lowest levels never group loads of two slots, so that
+        # their nets stay inside one channel or gap of a macro column.
+        set groups {}
+        if {$level < 2} {
+            set slots {}
+            foreach item $items {
+                dict lappend slots [slot_of [regions_micron [lindex $item 1]] [regions_micron [lindex $item 2]]] $item
+            }
+            dict for {slot slot_items} $slots {
+                lappend groups {*}[reset_tree_split $slot_items]
+            }
+        } else {
+            set groups [reset_tree_split $items]
+        }
+        foreach group $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
             set inst [reset_tree_buffer $block $master ${prefix}_${level}_$count $x $y $group]
@@ -161,6 +176,7 @@ proc build_reset_tree {root_net prefix} {
 # Every reset pin of a flip-flop, followed up through buffers. Each root
 # with at least reset_tree_min_loads loads gets its own tree.
 proc build_reset_trees {} {
+    regions_init
     set block [ord::get_db_block]
     set roots {}
     foreach inst [$block getInsts] {
