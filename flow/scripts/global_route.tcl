@@ -41,11 +41,12 @@ global_route -congestion_iterations 50 -verbose \
 # ================================================================== repair
 # Timing is repaired once more on the global route's parasitics, which
 # see the detours around the macro halos that the placement estimate
-# misses. repair_design is left out here: on these parasitics it
-# legalised the whole block after every buffer (one a minute). Wire
-# length is bounded at placement instead. scan_en and test_mode stay
-# free, so that the shift paths get hold repair too, and the wrappers'
-# hold cells are released for the repair and must come out unchanged.
+# misses. repair_design and hold repair are left out here: on these
+# parasitics each legalised the whole block after every buffer (one a
+# minute to one in two minutes, with 245 hold endpoints to mend), so
+# hold is repaired after the tree only. scan_en and test_mode stay
+# free, and the wrappers' hold cells are released for the repair and
+# must come out unchanged.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
@@ -59,7 +60,6 @@ foreach inst [$block getInsts] {
 }
 
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -repair_tns 50 -max_iterations 600
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
 global_route -start_incremental
 detailed_placement
