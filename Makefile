@@ -150,10 +150,11 @@ SIGNOFF_OUT ?= build/signoff/ztf_engine
 
 signoff: $(FINAL).gds
 	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >$(BUILD)/signoff.status
-	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb
-	$(MAKE) --no-print-directory xcheck clock-report
-	$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
-	test "$$(cat $(BUILD)/signoff.status)" = 0
+	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory xcheck; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL).spef; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
+	test "$$(sort -u $(BUILD)/signoff.status)" = 0
 
 # ================================================================== integration
 # CI runs the function checks and the flow up to placement side by side,

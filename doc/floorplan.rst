@@ -306,8 +306,81 @@ Usage, Metal2 / Metal3 / Metal4 / Metal5  41 / 51 / 8 / 13%  35 / 40 / 9 / 11%
 Wire length                               5.15 m             4.52 m
 ========================================  =================  =================
 
-9 Checks
-========
+9 Clock Tree and Reset Release
+==============================
+
+9.1 Trunk and Taps
+------------------
+
+``flow/scripts/cts.tcl`` builds the clock tree in this order.
+
+1. Clock gate clones. A gate whose registers lie in several tap regions
+   (below) is cloned once for each region that holds at least 8 of its
+   registers; smaller groups join the nearest larger one. A clone takes
+   the gate's clock, enable and test enable and sits at the centre of
+   its group. Before, the readout's capture gates each drove one tree
+   of 1.0 to 1.5 ns across 600 to 1,300 um. Run 8 made 95 clones.
+2. Trunk. A root ``sg13g2_buf_16`` beside the ``clk`` pin drives a
+   repeater 1 mm west along the north edge, a hub in the middle of the
+   centre column, and four quadrant hubs. The trunk and tap nets get a
+   rule of twice the width and spacing on Metal4 and Metal5 while the
+   tree is built; global routing takes it off again (section 9.3).
+3. Taps. The centre column is cut into 24 tiles, four columns by six
+   bands of about 300 by 260 um, and each free slot of a side column (a
+   channel or gap between two macros, or between a macro and the core
+   edge) is a region of its own, since the SRAMs block Metal1 to Metal4
+   and a net joining two slots must run round the macros between them.
+   Each region gets a ``sg13g2_buf_16`` tap on the sink nearest its
+   centroid, and the region's sinks move to it. Run 8 has 24 centre and
+   16 side taps.
+4. Tree builder below the taps and the gates, with clusters of at most
+   8 sinks and 60 um, 250 um between buffers and level balancing. Clock
+   wires are estimated on Metal4 here, since the kit's clock wire
+   estimate has about four times its resistance and made the routed
+   trunk of run 6 look 0.65 ns slower than it was.
+5. Fanout split. Any clock net still over the kit's fanout limit of 8
+   (a hub with more than 8 taps, or a tree on a thin channel) is split by
+   halving its loads along the longer side of their box, with a
+   ``sg13g2_buf_16`` for each group.
+6. Branch balance, twice. Every branch below a tap (the free registers
+   of one tree buffer, each gate's registers, each SRAM clock pin) is
+   delayed at its root to the latest branch by a chain of delay cells
+   and a ``sg13g2_buf_4``, placed at the load pin. SRAM clock pins are
+   aimed 0.10 ns before the registers.
+
+9.2 Reset Release
+-----------------
+
+The engine reset is released from one synchroniser to about 7,100
+reset pins. Left to ``repair_design``, its net became a chain of 13
+buffers, most of them ``sg13g2_buf_1`` (7.25 ns, recovery -1.25 ns on the
+routed run 6). ``flow/scripts/reset_tree.tcl`` instead removes the
+buffers of every reset net with at least 64 loads after global
+placement, and builds a tree of at most 8 loads a buffer (``sg13g2_buf_8``
+at the leaves, ``sg13g2_buf_16`` above) by halving each group along the
+longer side of its box. Its two lowest levels never join two slots of a
+macro column. The tree's nets are held ``dont_touch`` through the
+placement repair and released after it. In run 8 the tree has 5 levels
+and 1,507 buffers, and the release reaches the registers about 2.8 ns
+after the synchroniser's clock pin (recovery slack +4.1 ns after the
+tree, placement parasitics).
+
+9.3 Routing
+-----------
+
+Global routing derates Metal2 by 50%, Metal3 by 30% and Metal4 and
+Metal5 by 10%. The trunk's non-default rule is taken off before it,
+because the router dropped it on congested tap nets and its next
+incremental route stopped with ``GRT-0183``. Timing is repaired once
+more on the global route's parasitics (setup only): repair_design and
+hold repair legalised the whole block after every buffer there. A wire
+length bound of 400 um in placement repair was tried in run 8 and
+removed, since it put repeater chains on straight lines through the
+SRAM stacks, and global routing then ended with 854 overflows over
+the east column's macros.
+
+10 Checks
+=========
 
 ``scripts/check_floorplan.tcl`` holds a placed database to these
 targets and exits non-zero on a miss: utilization within 3 points of

@@ -442,3 +442,18 @@ LATENCY        88
 OFFSET_MAX     224
 W              12
 =============  ========
+
+10 RTL Freeze
+=============
+
+The RTL (``rtl/``) is frozen at commit ``fa8fcab``, the last commit that
+changed it. The benches cover 99.1% of its lines and 97.0% of its branches
+with no exclusion (``signoff run --only coverage`` on commit ``3a618e1``),
+and the whole sign-off run on the routed database of run 8 proved the
+final netlist equal to this RTL. The first full pass (runs 6 and 8) was
+not taken to call for an RTL change: its worst setup path starts at a
+weak multiplexer cell that placement repair leaves driving a long net,
+and its hold misses come from clock skew, both matters of the flow (run
+record of run 8). A later change to the RTL needs a reason from a
+report, a review finding or a failing test, and the commit that makes it
+gives that reason.

@@ -21,6 +21,7 @@ Run   Commit   Stage         WNS      TNS      Hold   Overflow  DRC    Area (um2
 5     fa3d68f  placement     -0.247   -3.24    \-     \-        \-     \-            placement.rst
 6     182cdcd  route, GDS    -3.247   -172.7   -0.242  0        0      \-            first_route.rst
 7     4804d97  placement     -0.353   -5.22    \-     \-        \-     \-            placement.rst
+8     3a618e1  route, GDS    -2.792   -119.3   -0.098  0        0      2,200,403     route_run8.rst
 ====  =======  ============  =======  =======  =====  ========  =====  ============  =====================
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -30,3 +31,9 @@ Runs 2 to 4 used the placement scripts as they stood while commit 32a364e
 was prepared, and run 6 the back-end scripts of commit 182cdcd on the
 placed database of run 4. The DRC column of run 6 is the router's own
 count, not the kit's deck.
+
+Run 8 is the committed flow from synthesis to GDS in the configured build
+folder, followed by the whole sign-off run. Its WNS, TNS and hold figures
+are the sign-off command's (setup at the slow corner, hold at the fast
+corner; the TNS column gives the sum over the 126 missing endpoints), and
+its area is the standard-cell and macro area that the final stage reports.

@@ -10,41 +10,59 @@ buffers for a Level-1 accept, which streams eight events out on a 32-bit
 valid/ready port. It is one flat IHP SG13G2 block with 15 SRAM macros, built
 for 133 MHz with a 138 MHz timing-ECO revision.
 
-![Routed engine, run 6: SRAM columns west and east, logic in the centre, TopMetal1 straps](runs/layout_routed_run6.png)
+![Routed engine, run 8: SRAM columns west and east, logic in the centre, TopMetal1 straps](runs/layout_routed_run8.png)
 
 ## Targets and results
 
 The table holds each target of the specification against the latest
-measured figure, with the commit and run that gave it.
+measured figure, with the commit and run that gave it. Run 8 is the
+committed flow from synthesis to GDS with a whole `signoff` run
+(`runs/route_run8.rst`).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput (mean cycles between triggers) | at most 24 | 24 | fa8fcab, `signoff --only bench` |
-| Frame-to-trigger latency | at most 96 cycles | 88 | fa8fcab, `signoff --only bench` |
+| Throughput (mean cycles between triggers) | at most 24 | 24 | 3a618e1, run 8 sign-off (bench) |
+| Frame-to-trigger latency | at most 96 cycles | 88 | 3a618e1, run 8 sign-off (bench) |
 | Seed lanes | 4 to 8 | 5 | 3f634c4 |
-| Logic cells after synthesis, without buffers | about 31,000 | 41,412 | e76c40a, run 1 |
-| RTL line and branch coverage | at least 90% | pass | fa3d68f, CI run in a clean clone |
-| Mutants caught | 26 of 30 and 14 of 20 | pass (26 of 30) | fa3d68f, CI run in a clean clone |
-| Utilization, aspect ratio | 53%, about 1.5:1 | 53.0% (54.3% placed), 1.49 | 4804d97, run 7 |
-| Placed setup WNS, slow corner, 7.519 ns | within 5% (-0.376 ns) | -0.353 ns (TNS -5.22 ns) | 4804d97, run 7 (clean-clone `make ci-flow`) |
-| Routed setup WNS, slow corner, 7.519 ns | 0 | -3.247 ns (TNS -172.7 ns), missed | 182cdcd, run 6 |
-| Routed setup WNS at 7.246 ns | 0 after ECO | -3.520 ns | 182cdcd, run 6 |
-| Hold WNS, fast corner | 0 | -0.242 ns, missed | 182cdcd, run 6 |
-| Clock insertion delay, skew | 3.0 ns, 0.6 ns | 3.463 ns, 1.065 ns, missed | 182cdcd, run 6 |
-| Router violations, antennas | 0, 0 | 0, 3 nets | 182cdcd, run 6 |
-| Static IR drop per rail | 3% | not measured (workload fails on the run 6 netlist) | 182cdcd, run 6 |
-| LVS | clean | pass | 182cdcd, run 6 |
-| DRC (kit deck) | clean | not finished on run 6 | |
+| Logic cells after synthesis, without buffers and ties | about 31,000 (sign-off bar 93,000) | 40,291 | 3a618e1, run 8 sign-off (size) |
+| RTL line and branch coverage | at least 90% | 99.1% lines, 97.0% branches | 3a618e1, `signoff --only coverage` |
+| Mutants caught | 26 of 30 and 14 of 20 | pass (26 of 30) | 3a618e1, run 8 sign-off |
+| Utilization, aspect ratio | 53%, about 1.5:1 | 55% placed; 58.5% routed (missed by the own check); 1.49 | f91b536, run 8 |
+| Placed setup WNS, slow corner, 7.519 ns | within 5% (-0.376 ns) | -0.358 ns (TNS -5.29 ns) | f91b536, run 8 |
+| Routed setup WNS, slow corner, 7.519 ns | 0 | -2.792 ns, 126 endpoints, missed | 3a618e1, run 8 sign-off |
+| Routed setup WNS at 7.246 ns | 0 after ECO | -2.578 ns (flow extraction) | 3a618e1, run 8 |
+| Hold WNS, fast / typical / slow corner | 0 | -0.098 / -0.064 / -0.002 ns, missed | 3a618e1, run 8 sign-off |
+| Recovery (reset release) | 0 | met | 3a618e1, run 8 sign-off |
+| Clock insertion delay, skew, SRAMs early | 3.0 ns, 0.6 ns, 0.3 ns | 2.946 ns, 0.617 ns, 0.313 ns; skew and SRAMs missed | 3a618e1, run 8 (own report on the flow extraction) |
+| Clock pin slew, typical corner | 150 ps | 288 ps on 8 of 7,677 pins, missed | 3a618e1, run 8 sign-off |
+| Slew and capacitance, slow corner | Liberty limits | 133 slew and 88 capacitance misses | 3a618e1, run 8 sign-off |
+| Router violations, antennas | 0, 0 | 0, 0 | 3a618e1, run 8 sign-off |
+| Static IR drop per rail | 3% | 0.75% VSS, 0.08% VDD | 3a618e1, run 8 sign-off |
+| Gate-level runs, equivalence, RTL comparison | pass | pass | 3a618e1, run 8 sign-off |
+| Power on the workload, typical corner | reported | 51.4 mW (clock network 26.0 mW) | 3a618e1, run 8 sign-off |
+| LVS | clean | pass | 3a618e1, run 8 sign-off |
+| DRC (kit deck) | clean | 0 violations (SRAMs as black boxes, density not checked) | 3a618e1, run 8 sign-off |
 
-The design is not signed off. The first routed database (run 6, made from
-an earlier placement by hand with the back-end scripts) was given a whole
-`signoff` run: lock, design, bench, coverage, mutants, placement, grid,
-macros, routing, parasitics, corners, SDC, constraint coverage, exceptions
-and LVS passed, while slack, clocks, electrical limits, antennas,
-structure, crossings, the RTL comparison and the gate-level runs failed, and power, IR drop,
-size and equivalence could not run. Each miss stands in `signoff/pending`
-with its figure, and `runs/first_route.rst` gives the causes and the next
-steps. The RTL is not frozen yet.
+The design is not signed off. A whole `signoff` run on the routed database of run 8 (both
+modes, every corner) passed lock, design, bench, coverage, mutants,
+gate-level runs, size, equivalence, RTL comparison, structure, crossings,
+placement, macros, grid, routing, antennas, parasitics, corners, SDC,
+constraint coverage, exceptions, power, IR drop, DRC, LVS and goals. Its
+verdict was `SIGNOFF FAIL` only because the pending list still named
+checks that now pass; the list now holds the four that are open: slack
+(setup -2.79 ns behind the fitter's coefficient multiplexer, hold to
+-0.098 ns on the fitter's s5 inputs), clocks (clock pin slew 288 ps on 8
+pins), electrical (133 slew and 88 capacitance misses on long column
+nets) and the run record. The project's own checks ran beside it: the
+scan shift on the final netlist and the four-state run passed, the clock
+report and the target check failed (skew 0.617 ns, SRAMs 0.313 ns early,
+utilization 58.5% after routing). `runs/route_run8.rst` gives the causes
+and the next steps.
+
+The RTL is frozen at commit fa8fcab, the last commit that changed it
+(specification, section 10); a later RTL change needs a reason from a
+report, a review finding or a failing test. The die is 2,401.44 x
+1,617.84 um (3,885,146 um2).
 
 ## Layout of the repository
 
@@ -79,4 +97,8 @@ through placement, the floorplan check and `signoff run --early` on the
 placed database, four threads each. It took 25 minutes in a clean
 clone on this machine. `make place` builds up to placement, `make gds` the
 routed database and GDS, and `make signoff` the whole flow with the
-sign-off command and the own checks (`doc/verification.rst`).
+sign-off command and the own checks (`doc/verification.rst`); give it
+`THREADS=8` for the sign-off command. The stages of run 8 add up to about
+three hours from a clean checkout (94 minutes to the GDS, 85 for the
+sign-off command and the own checks); it has not been timed as one run
+from a clean clone. `build/` may be a link to a folder elsewhere.
