@@ -331,8 +331,10 @@ Wire length                               5.15 m             4.52 m
    edge) is a region of its own, since the SRAMs block Metal1 to Metal4
    and a net joining two slots must run round the macros between them.
    Each region gets a ``sg13g2_buf_16`` tap on the sink nearest its
-   centroid, and the region's sinks move to it. Run 8 has 24 centre and
-   16 side taps.
+   centroid, and the region's sinks move to it. The sinks at this point
+   are the clock gates, their clones, the ungated registers and the SRAM
+   clock pins, so some tiles hold only a few. Run 8 has 23 centre taps
+   (one tile had no sink) and 11 side taps.
 4. Tree builder below the taps and the gates, with clusters of at most
    8 sinks and 60 um, 250 um between buffers and level balancing. Clock
    wires are estimated on Metal4 here, since the kit's clock wire
