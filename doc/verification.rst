@@ -257,7 +257,9 @@ below. ``xcheck`` needs no build.
 ============  ===============================================================
 Target        Files
 ============  ===============================================================
-scan-shift    ``build/ztf_engine/placed.odb``, ``reports/scan_chains.txt``
+scan-shift    ``SCAN_DB`` (default ``build/ztf_engine/placed.odb``;
+              ``make signoff`` passes ``6_final.odb``),
+              ``reports/scan_chains.txt``
 xcheck        sources of ``design.json``
 clock-report  ``CLOCK_DB`` (default ``build/ztf_engine/6_final.odb``),
               ``CLOCK_SPEF``, writes ``reports/clock_report.txt``
@@ -265,6 +267,12 @@ targets       ``SIGNOFF_REPORT`` (default
               ``build/signoff/ztf_engine/report.json``), the clock report,
               and ``ECO_REPORT`` when set
 ============  ===============================================================
+
+``make signoff`` runs the sign-off command and then each of these four
+on the final database (the clock report with the flow's extraction,
+``6_final.spef``). It runs all of them even when one fails, and fails
+when any did. On run 8 the scan shift and the four-state run passed, and
+the clock report and the target check failed (``runs/route_run8.rst``).
 
 7 Mutants
 =========
