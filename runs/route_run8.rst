@@ -140,9 +140,12 @@ fitter's ``s5_error`` and ``s5_z0`` inputs and a few lane pass registers'
 scan inputs; no SRAM input is among them at any corner. The slew and
 capacitance misses are led by the readout's fit address nets, which
 reach the address hold cells of the four FL macros (619 fF against
-300 fF). The eight clock pins over 150 ps hang on tree buffers with 17
-loads: the fanout split of the tree stage took only nets marked as clock
-nets, and some nets that the tree builder made are not marked.
+300 fF). The worst of the eight clock pins over 150 ps,
+``u_fitter.result[25]``, sits on a tree net of 6 loads driven by an
+``sg13g2_buf_16``; the cause of its slew was not traced in this session.
+Three tree nets of the routed database carry 14 to 17 loads, over the
+limit of 8, although the tree stage split every clock net over 8; which
+later step joined them was not traced either.
 
 The project's own checks ran beside it (``make signoff``):
 
@@ -205,8 +208,8 @@ the committed flow.
   stays under Liberty's 2.5 ns until routing. Section 5's flow-only
   transition limit mends it but must keep its buffers in their slots.
 - Hold: the fitter's ``s5`` inputs, by an ECO on the routed database.
-- Clocks: mark every net of the tree as a clock net before the fanout
-  split; skew and the earliest SRAM pin are 17 and 13 ps over.
+- Clocks: trace the eight slow clock pins and the three tree nets over
+  8 loads; skew and the earliest SRAM pin are 17 and 13 ps over.
 - Electrical: the fit address nets to the FL macros, and the other long
   column nets.
 - Utilization: 55% placed and 58.5% routed; the clock tree, the reset
