@@ -16,6 +16,7 @@ clock tree, global route, detailed route, fill, antenna repair and GDS with
 ``finish.tcl`` at eight threads, each script run by hand with the settings
 of ``flow/backend.mk``. Parasitics of the routed database were extracted
 with OpenRCX, with one RC corner for both the slow and the fast reports.
+The layout picture of this run is ``runs/layout_routed_run6.png``.
 
 2 Results
 =========

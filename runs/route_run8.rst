@@ -17,7 +17,8 @@ commit ``ead24a7`` (their inputs have not changed since), placement and
 the clock tree at ``f91b536``, and global route, detailed route, the
 final views and the GDS at ``3a618e1``. Placement ran on four threads and
 every later stage on eight. Two earlier attempts inside run 8 were
-stopped and are given in section 4, with what they changed.
+stopped and are given in section 4, with what they changed. The layout
+picture of the routed database is ``runs/layout_routed_run8.png``.
 
 The stage times, from the build folder's file times, are given below.
 Placement shared the machine with trial runs of the clock-tree stage.
