@@ -94,8 +94,9 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation and the four-state run, and beside them the flow
 through placement, the floorplan check and `signoff run --early` on the
-placed database, four threads each. It took 25 minutes in a clean
-clone on this machine. `make place` builds up to placement, `make gds` the
+placed database, four threads each. It took 28 minutes in a clean
+clone with an empty HOME on this machine (commit f3c38f7), and its
+placement gave the same slack as run 8's (-0.358 ns, TNS -5.294 ns). `make place` builds up to placement, `make gds` the
 routed database and GDS, and `make signoff` the whole flow with the
 sign-off command and the own checks (`doc/verification.rst`); give it
 `THREADS=8` for the sign-off command. The stages of run 8 add up to about
