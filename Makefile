@@ -120,7 +120,7 @@ ECO_REPORT     ?=
 CLOCK_DB       ?= $(BUILD)/6_final.odb
 CLOCK_SPEF     ?=
 
-.PHONY: scan-shift xcheck clock-report targets
+.PHONY: scan-shift xcheck resets clock-report targets
 
 SCAN_DB ?= $(BUILD)/placed.odb
 
@@ -129,6 +129,9 @@ scan-shift: $(SCAN_DB)
 
 xcheck:
 	timeout $(TIMEOUT) scripts/xcheck.sh
+
+resets:
+	timeout $(TIMEOUT) scripts/reset_check.sh
 
 clock-report:
 	mkdir -p $(REPORT_DIR)
@@ -152,6 +155,7 @@ signoff: $(FINAL).gds
 	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory xcheck; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory resets; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL).spef; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	test "$$(sort -u $(BUILD)/signoff.status)" = 0
@@ -171,6 +175,7 @@ ci-function:
 	    -j $(THREADS) --out $(CI_OUT)/function
 	timeout $(TIMEOUT) bash scripts/sim_lanes.sh
 	timeout $(TIMEOUT) bash scripts/xcheck.sh
+	timeout $(TIMEOUT) bash scripts/reset_check.sh
 
 ci-flow: $(BUILD)/placed.odb
 	$(MAKE) --no-print-directory check

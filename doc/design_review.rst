@@ -106,3 +106,60 @@ carries and the test or run that covers it.
        most 0.3 ns early
      - Hold at the slow and fast corners on every macro input after the
        clock tree
+
+3 Second Review
+===============
+
+A second reading of the plan against the requirements, after the first
+full layout, gave three cases on the resets. Each was turned into a
+directed check (``scripts/reset_check.sh``, Own Verification Checks,
+section 4), which failed on the RTL of commit 3926760, and the design was
+fixed at the cause. The table lists them in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_n`` falls just before the edge at which a granted coefficient
+       write is loaded into the macro's input registers. The engine's
+       registers clear at once, inside that edge's setup window, so the
+       address register can take a partly cleared value while the
+       synchronously reset write enable still takes 1, and a wrong word of
+       a memory that survives reset is written
+     - high
+     - Both resets are taken at both edges by their synchronizers, so every
+       register is cleared just after a clock edge and the clear paths into
+       the macro input registers are timed
+     - Reset hazard check, case 1, and the ``reset_during_apb`` run of the
+       testbench
+   * - S2
+     - ``presetn`` falls while the ``clk`` side is about to copy a request.
+       The interface returns to idle and, with ``apb_psel`` high, reloads
+       the held address and data from the bus at the next ``pclk`` edge,
+       so the copy takes the next access's values. An acknowledge of the
+       abandoned request could also end the next access
+     - high
+     - The held request is loaded only outside the APB reset, and no access
+       starts until 15 ``pclk`` cycles after it, which covers the
+       abandoned request and its acknowledge
+     - Reset hazard check, case 2, and the ``apb_reset`` run of the
+       testbench
+   * - S3
+     - The engine reset sets the APB side's engine-in-reset flag at once,
+       so it changes inside the setup window of several ``pclk`` registers
+       that may then disagree (``apb_pready`` set with ``apb_pslverr``
+       clear, or a hung state machine)
+     - high
+     - The flag is a plain two-stage ``pclk`` synchronizer of the engine
+       reset, the acknowledge passes one stage more so that the flag is
+       never seen later, and the held read data has no reset and is not
+       reloaded during an engine reset
+     - Reset hazard check, case 3, and the ``reset_during_apb`` run of the
+       testbench
+

@@ -59,9 +59,10 @@ valid/ready rule requires.
 4 Resets and Test
 =================
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and released inside
-the block by two-stage synchronizers. They can be asserted at any time and
-independently. In scan shift mode ``test_mode`` and ``scan_en`` are 1, the
+``rst_n`` and ``presetn`` are asynchronous, active low, and taken at both
+edges inside the block by two-stage synchronizers on their own clocks. They
+can be asserted at any time and independently. Both clocks must run while
+a reset is low, and ``rst_n`` must stay low for at least 60 ns. In scan shift mode ``test_mode`` and ``scan_en`` are 1, the
 reset synchronizers are bypassed, and the eight chains (seven on ``clk``,
 one on ``pclk``) are shifted from ``scan_in`` to ``scan_out``.
 

@@ -144,40 +144,55 @@ either the old or the new value of each word written during it.
 4.1 Engine reset
 ----------------
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. Let ``E1`` be the first rising edge of ``clk`` at
-which ``rst_n`` is sampled high. The engine is in reset until edge
-``E1 + 1`` and out of reset from then on. A frame sampled at edge
-``E1 + 2`` or later is taken, and ``acc_ready`` can rise from edge
-``E1 + 2``.
+``rst_n`` is taken at both edges through a two-stage synchronizer on
+``clk``, so the engine enters and leaves reset at a ``clk`` edge. Let ``E0``
+be the first rising edge of ``clk`` at which ``rst_n`` is sampled low, and
+``E1`` the first at which it is sampled high again. The engine is in reset
+from edge ``E0 + 1`` until edge ``E1 + 1``: its registers are cleared just
+after ``E0 + 1``, and inputs sampled at that edge are lost with the rest of
+the engine's state. A frame sampled at edge ``E1 + 2`` or later is taken,
+and ``acc_ready`` can rise from edge ``E1 + 2``. ``clk`` must run while
+``rst_n`` is low, and ``rst_n`` must stay low for at least 60 ns (three
+``pclk`` periods), so that the APB interface sees the reset.
 
 An engine reset clears every event in flight, the accept queue, the stream,
 the event count, the frame error count and the register file, which
 returns to its reset values. It does not change the coefficient memory.
 While the engine is in reset ``trig_valid``, ``acc_ready`` and ``rd_valid``
 are low and no trigger is sent. Events whose frames came before the reset
-produce no output after it.
+produce no output after it. A coefficient write that the engine started
+before it entered reset is either made in full or not at all, and no other
+word is written.
 
-The APB interface learns of an engine reset through a synchronizer that the
-engine reset sets asynchronously. An access that is in progress when the
-engine enters reset ends with ``apb_pslverr`` high, and a coefficient write
-in it may or may not have been made. No other register or coefficient word
-changes. An access that starts while the engine is in reset, or within 4
-``pclk`` cycles after it leaves reset, may end with ``apb_pslverr`` high and
-no effect. An access that starts later is served. A request from before a
-reset is never performed after it.
+The APB interface learns of an engine reset through a two-stage
+synchronizer on ``pclk``. An access that is in progress when the engine
+enters reset ends with ``apb_pslverr`` high, and a coefficient write in it
+may or may not have been made, unless the engine had already answered it,
+in which case it ends normally with its own read data. No other register or
+coefficient word changes. An access that starts while the engine is in
+reset ends with ``apb_pslverr`` high and no effect. One that starts within
+4 ``pclk`` cycles after the engine leaves reset may end either that way or
+normally, and an access that starts later is served. A
+request from before a reset is never performed after it.
 
 4.2 APB reset
 -------------
 
-``presetn`` is asserted asynchronously and released through a two-stage
-synchronizer on ``pclk``. It clears only the APB interface: ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` go low, and the engine, its registers and
-its traffic are not affected. An access in progress at an APB reset is
-abandoned, and a write in it may or may not take effect. The first access
-that starts after ``presetn`` has been high for 3 ``pclk`` cycles is served,
-possibly after extra wait states while the ``clk`` side finishes the
-abandoned request.
+``presetn`` is taken at both edges through a two-stage synchronizer on
+``pclk``. Let ``P0`` be the first rising edge of ``pclk`` at which
+``presetn`` is sampled low, and ``P1`` the first at which it is sampled high
+again. The APB interface is in reset from edge ``P0 + 1`` until edge
+``P1 + 1``, and ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low
+during that time. ``pclk`` must run while ``presetn`` is low. The reset
+clears only the APB interface, and the engine, its registers and its
+traffic are not affected. The held address, write data and direction of the
+last request are not changed by it.
+
+An access in progress at an APB reset is abandoned, and a write in it may
+or may not take effect. After the reset the interface starts no access
+before edge ``P1 + 17``, so that the ``clk`` side can finish the abandoned
+request. An access whose ``apb_psel`` is high before then waits, with
+``apb_pready`` low, and is then served.
 
 5 Conflicts
 ===========

@@ -39,7 +39,9 @@ always the instance ``u_macro``, and the cell inside a clock gate is
 
 All units use the synchronized engine reset ``rst_n`` as an asynchronous
 reset, except registers that drive SRAM inputs, which have a synchronous
-reset only.
+reset only. The synchronizer takes both edges of the pin, so the
+asynchronous clears happen just after a ``clk`` edge and their paths to the
+SRAM input registers are timed like any other.
 
 2 Internal Interfaces
 =====================
@@ -152,8 +154,10 @@ coef_rdata                32     read data, valid with ``coef_done``
 synchronizes the acknowledge, ends the APB access, and drops the request.
 ``u_regs`` then drops the acknowledge. After an engine reset ``u_regs``
 serves a request only once it has seen the request low. ``u_apb`` also
-takes ``engine_rst_n``, the synchronized engine reset, which sets its own
-two-stage ``pclk`` synchronizer asynchronously.
+takes ``engine_rst_n``, the synchronized engine reset, as a level through a
+two-stage ``pclk`` synchronizer, and takes the acknowledge through one
+stage more, so that it sees an engine reset no later than the acknowledge
+that the reset forces. ``ack_rdata`` and ``ack_error`` have no reset.
 
 3 Schedule
 ==========

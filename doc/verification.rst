@@ -157,10 +157,76 @@ exit code 1.
    XCHECK MISS 52249.0 ns: trig_bits = xxx1
    XCHECK FAIL: 1 unknown control outputs
 
-4 Clock Report
-==============
+4 Reset Hazard Check
+====================
 
 4.1 Operation
+-------------
+
+``scripts/reset_check.sh`` simulates the RTL of ``design.json`` in Icarus
+Verilog with the testbench ``tests/resets/ztf_resets_tb.sv`` and the same
+kit models as the four-state check. Unlike the sign-off testbench, it reads
+a few signals inside the design, because the hazards below do not show at
+the ports in a simulation without delays. ``clk`` runs at 7.519 ns and
+``pclk`` at 20 ns with a phase of 3.217 ns. Every coefficient word is
+preloaded first and read back after every case, and every APB access has a
+watchdog of 250 ``pclk`` cycles.
+
+The cases and their checks are listed below.
+
+====  ==========================================  ==============================================
+Case  Stimulus                                    Checks
+====  ==========================================  ==============================================
+1     ``rst_n`` falls 0.1 to 0.9 ns before each   ``engine_rst_n`` changes only at a rising
+      of four ``clk`` edges around the edge at    ``clk`` edge, other coefficient words are
+      which a coefficient write reaches the       unchanged, the written word holds its old or
+      macro (20 runs)                             new value
+2     ``presetn`` falls 0.4 to 22.6 ns after the  the held address, data and direction stay
+      request of a coefficient write rises, at    unchanged from the rise of the request until
+      four ``clk`` phases, with the bus moved to  the ``clk`` side copies them, the next access
+      the next access at once (28 runs)           is served with its own outcome, no other word
+                                                  changes
+3     ``rst_n`` falls 0.1 to 0.6 ns before one    ``engine_in_reset`` in the APB interface
+      of three ``pclk`` edges while an APB read   changes only at a rising ``pclk`` edge, the
+      is open (9 runs)                            read ends once, with ``apb_pslverr`` high
+====  ==========================================  ==============================================
+
+A monitor also flags ``apb_pready`` high outside an access. The script
+prints every miss and a line for each case, and ends with ``RESETS PASS``
+only when every case passed. It takes about 70 s.
+
+4.2 Failure on the earlier reset scheme
+---------------------------------------
+
+The RTL at commit 3926760 asserted both resets asynchronously
+and set the APB side's engine-in-reset flag directly. On it the check
+failed with exit code 1: the edge checks of cases 1 and 3 in every run,
+and the held request in 8 of the 28 runs of case 2, where the interface
+loaded the next access's address and data at the first ``pclk`` edge of
+the APB reset while the ``clk`` side was about to copy them. Some lines of
+that run are given below.
+
+.. code-block:: text
+
+   RESETS MISS case 1 engine_reset_edge at 103352.315 ns: engine_rst_n went to 0 7.419 ns after a rising clk edge and 0.100 ns before the next (case 1 run 0, rst_n 0.10 ns before edge W-2)
+   RESETS MISS case 2 request_hold at 1610325.433 ns: request rose at 1610303.217 ns as 4a8/1/a2000009, changed at 1610323.217 ns to 624/1/b2000009, copied 22.216 ns after the rise (case 2 run 9, phase 2.80 ns, presetn 7.80 ns after the request)
+   RESETS MISS case 3 flag_edge at 2606923.117 ns: engine_in_reset went to 1 19.900 ns after a rising pclk edge and 0.100 ns before the next (case 3 run 0, rst_n 0.10 ns before pclk edge S+0)
+   RESETS case 1 engine reset before a coefficient write edge: 20 runs, FAIL, engine_reset_edge 20 flag_edge 20
+   RESETS case 2 APB reset during a coefficient write: 28 runs, FAIL, request_hold 8
+   RESETS case 3 engine reset before a pclk edge during a read: 9 runs, FAIL, engine_reset_edge 9 flag_edge 9
+
+The outcome checks were each seen to fail on a changed copy of the RTL: an
+asynchronous reset on a coefficient macro's address register (case 1, a
+wrong word), the engine-reset branch removed from the interface's wait
+state (case 3, the read ended without ``apb_pslverr``), and the held
+address loaded during the APB reset (case 2, a wrong word). No change was
+found that makes the check of case 2 on a stale acknowledge fail, so that
+check has not been seen to fail.
+
+5 Clock Report
+==============
+
+5.1 Operation
 -------------
 
 ``scripts/clock_report.tcl`` runs in OpenROAD on a database with a built
@@ -190,7 +256,7 @@ earliest SRAM clock pin precedes the mean register arrival is also judged,
 because the SRAMs' input hold times allow them to be clocked at most 0.3 ns
 early.
 
-4.2 Failure on a stock tree
+5.2 Failure on a stock tree
 ---------------------------
 
 The engine's flow builds a planned trunk before the tree builder. On a
@@ -206,10 +272,10 @@ passed with ``INSERTION_MAX=3.5`` and ``SKEW_MAX=1.0``.
    pclk  insertion    0.568 ns  limit 3.000      PASS
    pclk  skew         0.054 ns  limit 0.600      PASS
 
-5 Target Check
+6 Target Check
 ==============
 
-5.1 Operation
+6.1 Operation
 -------------
 
 ``scripts/check_targets.py`` reads a sign-off ``report.json`` and the output
@@ -234,12 +300,12 @@ the frozen start, which is ``placed_cells - cells_added + cells_removed``.
 Because the start of the ECO configuration is the 133 MHz database, the
 share covers all rounds together.
 
-5.2 Failure on a missing figure
+6.2 Failure on a missing figure
 -------------------------------
 
 Run on the report of an early sign-off run on the synthesized netlist,
 which has no placement figures, with the scratch clock report of section
-4.2 and a missing ECO report, the script printed five failures and exited
+5.2 and a missing ECO report, the script printed five failures and exited
 with 1.
 
 .. code-block:: text
@@ -248,7 +314,7 @@ with 1.
    clk insertion     3.278 ns  <= 3.00 ns  FAIL
    check_targets: 3 passed, 5 failed
 
-6 Make Targets
+7 Make Targets
 ==============
 
 The make targets call the scripts on the files of the build, as listed
@@ -274,7 +340,7 @@ on the final database (the clock report with the flow's extraction,
 when any did. On run 8 the scan shift and the four-state run passed, and
 the clock report and the target check failed (``runs/route_run8.rst``).
 
-7 Mutants
+8 Mutants
 =========
 
 The sign-off command draws 30 mutants over all modules and 20 more in
@@ -309,7 +375,7 @@ reset                                      only with ``beat_valid``
 These four were not proved equivalent by the command, which gave up on the
 whole design, so they stay counted as survivors.
 
-8 Floorplan Check
+9 Floorplan Check
 =================
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the floorplan

@@ -145,8 +145,8 @@ module ztf_regs #(
   //
   // An APB reset drops the request while an access may be in progress
   // here. The access is then completed without apb_ack, which relies on
-  // the request staying low for at least four pclk periods after an APB
-  // reset. That is longer than the clk period needed to see it low.
+  // the request staying low for the pclk side's guard time after an APB
+  // reset (15 pclk periods), far longer than needed to see it low here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= ACK;
@@ -280,6 +280,8 @@ module ztf_regs #(
   // ack_rdata and ack_error are loaded at the edge that raises apb_ack and
   // hold until the next access completes. That access is accepted only
   // after the request was seen low, so the pclk side has sampled them.
+  // They have no reset, so an engine reset cannot change them while the
+  // pclk side may be taking an acknowledge from before it.
   assign complete      = (state == COEF) && coef_done;
   assign response_load = ((state == ACCESS) && !is_coef) || complete;
 
@@ -293,22 +295,19 @@ module ztf_regs #(
     end
   end
 
+  // Not opened by the reset, so that the response held from before an
+  // engine reset is not overwritten while the pclk side may take it.
   ztf_clock_gate u_response_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .enable    (response_load),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack_rdata <= 32'd0;
-      ack_error <= 1'b0;
-    end else begin
-      ack_rdata <= response_rdata;
-      ack_error <= response_error;
-    end
+  always_ff @(posedge response_clk) begin
+    ack_rdata <= response_rdata;
+    ack_error <= response_error;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // ===========================================================================
 // ztf_reset_sync.sv
-// Reset release synchronizer with scan bypass
+// Reset synchronizer for both edges, with scan bypass
 // ===========================================================================
 
 module ztf_reset_sync (
@@ -12,15 +12,17 @@ module ztf_reset_sync (
 
   logic rst_n_sync;
 
-  // ---------------------------------------------------------------- release
-  // Asserted at once with rst_n_in, released at the second clk edge after.
+  // ---------------------------------------------------------------- stages
+  // Both edges of the pin pass two clk stages. The registers behind this
+  // reset are therefore cleared and released just after a clk edge, and
+  // every path from it, the clear paths into the macro input registers
+  // included, is timed. The clock must run while the pin is low.
   ztf_sync #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
+    .WIDTH (1)
   ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n_in),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_n_in),
     .q     (rst_n_sync)
   );
 

@@ -49,21 +49,22 @@ from   = ["u_apb.apb_request", "u_regs.apb_ack"]
 reason = "request and acknowledge levels of the four-phase APB handshake between pclk and clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["presetn"]
-to     = ["u_pclk_reset.u_sync.q", "u_pclk_reset.u_sync.stage_first"]
-reason = "outside pin, asserted asynchronously and released by the pclk reset synchronizer"
+to     = ["u_pclk_reset.u_sync.stage_first"]
+reason = "outside pin, taken at both edges by the pclk reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_n"]
-to     = ["u_clk_reset.u_sync.q", "u_clk_reset.u_sync.stage_first"]
-reason = "outside pin, asserted asynchronously and released by the clk reset synchronizer"
+to     = ["u_clk_reset.u_sync.stage_first"]
+reason = "outside pin, taken at both edges by the clk reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_clk_reset.u_sync.q"]
-reason = "the engine reset sets the APB side's engine-in-reset synchronizer asynchronously and is released through its two pclk stages"
+to     = ["u_apb.u_engine_reset_sync.stage_first"]
+reason = "engine reset level, taken by the APB side's two pclk stages so that its state machine sees it only at pclk edges"
 
 [[crossing]]
 scheme = "qualified"

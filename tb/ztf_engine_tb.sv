@@ -150,7 +150,9 @@ module ztf_engine_tb;
   int      seed;
   int      errors;
   longint  cycle;
+  longint  pclk_cycle;
   real     clk_rise_time;
+  real     clk_measured_period;
   real     pclk_rise_time;
 
   localparam int ERROR_PRINT_LIMIT = 40;
@@ -208,11 +210,13 @@ module ztf_engine_tb;
   logic [319:0]  record_table [256];
 
   bit            checking;
-  bit            reset_seen;
-  longint        release_edge;
+  logic [2:0]    rst_samples;
   longint        active_from;
   real           engine_out_time;
   bit            engine_out_known;
+  real           engine_enter_time;
+  longint        engine_entries;
+  real           rst_fall_time;
 
   longint        event_count;
   longint        completed;
@@ -469,41 +473,59 @@ module ztf_engine_tb;
   // =========================================================================
   // Engine clock monitor
   // =========================================================================
+  // rst_n pulse width
   always @(negedge rst_n)
-    reset_seen = 1;
+    rst_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    if ($realtime > 0.0 && $realtime - rst_fall_time < 60.0)
+      fail($sformatf("testbench stimulus: rst_n low for %0.3f ns", $realtime - rst_fall_time));
+
+  // clk-domain outputs change only at a rising clk edge
+  always @(trig_valid or trig_bits or acc_ready or rd_data or rd_valid or rd_last)
+    if ($realtime > 0.0 && $realtime != clk_rise_time)
+      fail($sformatf("clk-domain output changed %0.3f ns after a rising clk edge", $realtime - clk_rise_time));
 
   always @(posedge clk) begin
     bit active;
     bit ready_expected;
+    bit outputs_reset;
+    bit inputs_lost;
 
     cycle = cycle + 1;
+    if (clk_rise_time > 0.0)
+      clk_measured_period = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
 
-    // reset and the release edge E1
-    if (!rst_n)
-      reset_seen = 1;
-    if (reset_seen) begin
-      clear_engine_model();
-      checking = 1;
+    // reset edges from the rst_n samples of the last four edges
+    outputs_reset = !rst_samples[1] || !rst_samples[2];
+    rst_samples = {rst_samples[1:0], rst_n};
+    inputs_lost = !rst_samples[1] || !rst_samples[2];
+    if (!rst_samples[0])
       engine_out_known = 0;
-      if (rst_n) begin
-        reset_seen = 0;
-        release_edge = cycle;
-        active_from = cycle + 2;
-      end
+    if (!rst_samples[1] && rst_samples[2]) begin
+      engine_enter_time = $realtime;
+      engine_entries++;
     end
-    if (checking && !reset_seen && cycle == release_edge + 1) begin
+    if (rst_samples[1] && !rst_samples[2]) begin
       engine_out_time = $realtime;
       engine_out_known = 1;
+      active_from = cycle + 1;
     end
-    active = checking && !reset_seen && rst_n && (cycle >= active_from);
+
+    // E0 + 1 is checked against a running engine, E0 + 2 to E1 + 2 against a cleared one
+    if (outputs_reset) begin
+      clear_engine_model();
+      checking = 1;
+    end
+    active = checking && !inputs_lost && (cycle >= active_from);
 
     if (checking) begin
       check_trigger();
 
       // acc_ready counts the accept that may be taken in the previous cycle
       // as taken, and sees a real accept or a finished record one cycle later
-      ready_expected = active && (cycle > active_from)
+      ready_expected = !outputs_reset && (cycle > active_from)
                        && (pending - int'(accepted_previous) + int'(sent_previous) + int'(ready_previous) < QUEUE_DEPTH);
       if (acc_ready !== ready_expected)
         fail($sformatf("acc_ready %b, expected %b with %0d accepts pending", acc_ready, ready_expected, pending));
@@ -657,21 +679,46 @@ module ztf_engine_tb;
   longint       apb_access_count;
   logic [31:0]  apb_rdata;
   bit           apb_error;
-  real          apb_release_time;
+  real          apb_start_time;
+  real          apb_end_time;
+  logic [2:0]   presetn_samples;
+  bit           apb_checking;
+  longint       apb_quiet_until;
+  longint       apb_ready_count;
 
-  always @(posedge presetn)
-    apb_release_time = $realtime;
+  // APB outputs change only at a rising pclk edge
+  always @(apb_prdata or apb_pready or apb_pslverr)
+    if ($realtime > 0.0 && $realtime != pclk_rise_time)
+      fail($sformatf("APB output changed %0.3f ns after a rising pclk edge", $realtime - pclk_rise_time));
 
   always @(posedge pclk) begin
+    bit outputs_reset;
+
+    pclk_cycle = pclk_cycle + 1;
     pclk_rise_time = $realtime;
-    if (!presetn) begin
+
+    // outputs seen at edges P0 + 2 to P1 + 2 come from a cleared interface,
+    // which starts no access in the 15 cycles after P1 + 1
+    outputs_reset = !presetn_samples[1] || !presetn_samples[2];
+    presetn_samples = {presetn_samples[1:0], presetn};
+    if (presetn_samples[0] && !presetn_samples[1])
+      apb_quiet_until = pclk_cycle + 17;
+    if (outputs_reset) begin
+      apb_checking = 1;
       if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)
         fail($sformatf("APB outputs not low during APB reset: pready %b pslverr %b prdata %h",
                        apb_pready, apb_pslverr, apb_prdata));
-    end else if (apb_psel && apb_penable && apb_pready === 1'b1 && !apb_done) begin
+    end else if (apb_checking && pclk_cycle <= apb_quiet_until && apb_pready !== 1'b0) begin
+      fail("apb_pready high within 15 pclk cycles after an APB reset");
+    end
+
+    if (apb_pready === 1'b1)
+      apb_ready_count++;
+    if (apb_psel && apb_penable && apb_pready === 1'b1 && !apb_done) begin
       apb_done = 1;
       apb_rdata = apb_prdata;
       apb_error = apb_pslverr;
+      apb_end_time = $realtime;
     end
   end
 
@@ -691,6 +738,7 @@ module ztf_engine_tb;
     apb_abandoned = 0;
     apb_busy = 1;
     apb_access_count++;
+    apb_start_time = pclk_rise_time + pclk_period;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -746,11 +794,13 @@ module ztf_engine_tb;
       fail($sformatf("%s at %h with PSLVERR returned %h, expected 0", what, address, rdata));
   endtask
 
+  // An access is served when it starts after edge P1 + 1 and more than 4 pclk
+  // cycles after edge E1 + 1.
   function automatic bit apb_allowed(input real start_time);
     bit engine_ok;
     bit apb_ok;
-    engine_ok = rst_n && !reset_seen && engine_out_known && (start_time > engine_out_time + 4.0 * pclk_period);
-    apb_ok = presetn && (start_time >= apb_release_time + 3.0 * pclk_period);
+    engine_ok = rst_n && engine_out_known && (start_time > engine_out_time + 4.0 * pclk_period);
+    apb_ok = presetn && presetn_samples[0] && presetn_samples[1];
     return engine_ok && apb_ok;
   endfunction
 
@@ -760,7 +810,8 @@ module ztf_engine_tb;
     count = 0;
     forever begin
       @(posedge pclk);
-      if (apb_allowed($realtime + pclk_period))
+      #(0.1 * pclk_period);
+      if (apb_allowed(pclk_rise_time + pclk_period))
         break;
       count++;
       if (count > 2000) begin
@@ -897,6 +948,17 @@ module ztf_engine_tb;
     rst_n = 1;
   endtask
 
+  // Returns once the APB side has taken the engine reset through its two
+  // pclk stages, so that an access started next meets it.
+  task automatic wait_apb_sees_engine_reset();
+    if (rst_n)
+      fail("testbench sequence: no engine reset to wait for");
+    while (engine_enter_time < rst_fall_time)
+      @(negedge clk);
+    repeat (2) @(posedge pclk);
+    #(0.1 * pclk_period);
+  endtask
+
   task automatic apb_reset_assert();
     clear_of_edges();
     presetn = 0;
@@ -908,6 +970,73 @@ module ztf_engine_tb;
   task automatic apb_reset_release();
     clear_of_edges();
     presetn = 1;
+  endtask
+
+  // ---------------------------------------------------- reset outcomes
+  localparam int BEFORE_ACCESS = 0;
+  localparam int IN_ACCESS     = 1;
+  localparam int AFTER_ACCESS  = 2;
+
+  int spare_entries [$];
+  int reset_phases [3];
+  int open_errors;
+  int open_served;
+
+  function automatic void tally_phase(input int phase, input bit error);
+    reset_phases[phase]++;
+    if (phase == IN_ACCESS && error)
+      open_errors++;
+    if (phase == IN_ACCESS && !error)
+      open_served++;
+  endfunction
+
+  // coefficient entries that no event of the spare population uses, so fits stay exact while they change
+  function automatic void find_spare_entries();
+    bit used [64];
+    foreach (used[k])
+      used[k] = 0;
+    for (int index = 0; index < SPARE_EVENTS; index++)
+      for (int lane = 0; lane < lanes; lane++)
+        if (expect_default[index][RESULT_BITS * lane +: RESULT_BITS] != '0)
+          used[coefficient_address(expect_default[index][RESULT_BITS * lane + 28 +: 10])] = 1;
+    spare_entries.delete();
+    foreach (used[k])
+      if (!used[k])
+        spare_entries.push_back(k);
+    if (spare_entries.size() < 2)
+      fail("testbench: fewer than two coefficient entries are free of the events");
+  endfunction
+
+  // where edge E0 + 1 of the latest engine reset fell against the latest access
+  function automatic int access_phase();
+    if (engine_enter_time < apb_start_time)
+      return BEFORE_ACCESS;
+    if (engine_enter_time < apb_end_time)
+      return IN_ACCESS;
+    return AFTER_ACCESS;
+  endfunction
+
+  // A coefficient write met by an engine reset. A normal end means that the word was
+  // written. PSLVERR leaves the old value, or either value if the write was open at E0 + 1.
+  function automatic bit coefficient_outcome_ok(input logic [31:0] found, input logic [31:0] original,
+                                               input logic [31:0] value, input int phase, input bit error);
+    if (!error)
+      return found === value;
+    return (found === original) || (phase == IN_ACCESS && found === value);
+  endfunction
+
+  function automatic void note_coefficient(input int entry, input int word, input logic [31:0] value);
+    coef_model[4 * entry + word] = value;
+    if (word == 1)
+      z0_error_table[entry] = value[31:28];
+  endfunction
+
+  task automatic check_coefficient_neighbours(input int entry, input int word);
+    for (int other = 0; other < 4; other++)
+      if (other != word)
+        check_coefficient(entry, other);
+    check_coefficient((entry + 1) % 64, word);
+    check_coefficient((entry + 63) % 64, word);
   endtask
 
   // =========================================================================
@@ -1079,6 +1208,7 @@ module ztf_engine_tb;
   // ------------------------------------------------------ engine reset
   task automatic engine_reset_apb_during();
     // accesses while the engine is held in reset end with PSLVERR and no effect
+    wait_apb_sees_engine_reset();
     apb_check_error(1, ADDR_OFFSET, 32'd55, "OFFSET write during engine reset");
     apb_check_error(0, ADDR_Z0_WINDOW, 32'd0, "Z0_WINDOW read during engine reset");
     apb_check_error(1, ADDR_MIN_HITS, 32'd2, "MIN_HITS write during engine reset");
@@ -1114,6 +1244,9 @@ module ztf_engine_tb;
         repeat (3) @(negedge clk);
 
         // reset in mid-cycle with events, accepts and a record in flight
+        // Edge E0 still takes its beat, and the frame and accept offered at E0 + 1 are lost.
+        #(0.3 * clk_period);
+        engine_reset_assert();
         events_stop = 1;
         @(negedge clk);
         seg_frame = 1;
@@ -1121,8 +1254,6 @@ module ztf_engine_tb;
         tag_event = -1;
         tag_beat = -1;
         acc_valid = 1;
-        #(0.3 * clk_period);
-        engine_reset_assert();
         fork
           engine_reset_apb_during();
           repeat (60) begin
@@ -1233,10 +1364,114 @@ module ztf_engine_tb;
     check_coefficient(17, 3);
   endtask
 
+  // presetn falls `edges` pclk edges into the access phase of a coefficient
+  // write. psel stays high and the bus moves at once to a write of another
+  // word, which waits through the reset and its guard time and is then served.
+  task automatic apb_reset_moves_bus(input int entry, input int word, input int next_entry, input int next_word,
+                                     input int edges, input real width);
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    logic [31:0] rdata;
+    int waits;
+
+    original = coef_model[4 * entry + word];
+    value = ~original;
+    next_value = coef_model[4 * next_entry + next_word] ^ (32'h0100_0010 << (edges % 8));
+
+    // abandoned write
+    @(negedge pclk);
+    apb_done = 0;
+    apb_busy = 1;
+    apb_access_count++;
+    apb_start_time = pclk_rise_time + pclk_period;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = coefficient_offset(entry, word);
+    apb_pwdata = value;
+    @(negedge pclk);
+    apb_penable = 1;
+    repeat (edges) @(negedge pclk);
+    #(0.2 * pclk_period);
+    if (apb_done)
+      fail("testbench sequence: coefficient write ended before the APB reset");
+
+    // APB reset and the setup phase of the next write together
+    presetn = 0;
+    apb_access_count++;
+    apb_start_time = pclk_rise_time + pclk_period;
+    apb_penable = 0;
+    apb_paddr = coefficient_offset(next_entry, next_word);
+    apb_pwdata = next_value;
+    fork
+      begin
+        #(width);
+        apb_reset_release();
+      end
+      begin
+        @(negedge pclk);
+        apb_penable = 1;
+        waits = 0;
+        while (!apb_done) begin
+          @(negedge pclk);
+          waits++;
+          if (waits > APB_WAIT_LIMIT) begin
+            fail("coefficient write moved onto the bus at an APB reset did not end");
+            break;
+          end
+        end
+      end
+    join
+    if (apb_done && apb_error)
+      fail("coefficient write moved onto the bus at an APB reset ended with PSLVERR");
+    apb_busy = 0;
+    apb_idle();
+
+    // the next write made, the abandoned one made or not, and no other word written
+    check_id();
+    reg_read(coefficient_offset(next_entry, next_word), rdata);
+    if (rdata !== next_value)
+      fail($sformatf("coefficient %0d word %0d reads %h after a write through an APB reset, expected %h",
+                     next_entry, next_word, rdata, next_value));
+    note_coefficient(next_entry, next_word, rdata);
+    reg_read(coefficient_offset(entry, word), rdata);
+    if (rdata !== original && rdata !== value)
+      fail($sformatf("coefficient %0d word %0d reads %h after a write abandoned at an APB reset (old %h, new %h)",
+                     entry, word, rdata, original, value));
+    note_coefficient(entry, word, rdata);
+    check_coefficient_neighbours(entry, word);
+    check_coefficient_neighbours(next_entry, next_word);
+  endtask
+
+  task automatic apb_reset_bus_control();
+    int duration;
+    int entry;
+    int next_entry;
+    real widths [] = '{27.0, 49.3, 90.0};
+
+    // shortest coefficient write without a reset
+    duration = APB_WAIT_LIMIT;
+    for (int k = 0; k < 4; k++) begin
+      write_coefficient(spare_entries[0], k, coef_model[4 * spare_entries[0] + k]);
+      if (int'((apb_end_time - apb_start_time) / pclk_period) < duration)
+        duration = int'((apb_end_time - apb_start_time) / pclk_period);
+    end
+
+    // the reset no later than two edges before the abandoned write could end
+    for (int edges = 0; edges <= duration - 4; edges++) begin
+      entry = spare_entries[edges % spare_entries.size()];
+      next_entry = spare_entries[(edges + 1) % spare_entries.size()];
+      apb_reset_moves_bus(entry, edges % 4, next_entry, (edges + 2) % 4, edges, widths[edges % widths.size()]);
+    end
+    $display("bench: %0d coefficient writes moved onto the bus at an APB reset", duration - 3);
+  endtask
+
   task automatic run_apb_reset();
     start_up();
     set_offset(30);
     ready_percent = 80;
+    find_spare_entries();
     fork
       send_events(0, 36);
       apb_reset_control();
@@ -1244,48 +1479,40 @@ module ztf_engine_tb;
     drain();
     check_status();
     reg_check(ADDR_OFFSET, {24'd0, reg_offset}, "OFFSET");
+
+    // writes through an APB reset while the events use other entries
+    events_stop = 0;
+    fork
+      send_events(0, 100000, FRAME_SPACING, SPARE_EVENTS);
+      begin
+        apb_reset_bus_control();
+        events_finish = 1;
+      end
+    join
+    events_finish = 0;
+    drain();
+    check_status();
+    check_all_coefficients();
   endtask
 
   // ---------------------------------------- engine reset during APB access
-  localparam int BEFORE_ACCESS = 0;
-  localparam int IN_ACCESS     = 1;
-  localparam int AFTER_ACCESS  = 2;
-
-  // Pulses rst_n `delay` ns after the start of an access. An access still open at the reset
-  // must end with PSLVERR, one that has ended keeps its effect, and one that starts during or
-  // just after the reset may end either way.
+  // Pulses rst_n `delay` ns after the start of an access.
   task automatic reset_in_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  input real delay, input real width,
                                  output int phase, output bit error, output logic [31:0] rdata);
-    longint count;
-    phase = BEFORE_ACCESS;
     @(posedge pclk);
     #(0.3 * pclk_period);
-    count = apb_access_count;
     fork
       apb_access(write, address, data, rdata, error);
       begin
         #(delay);
-        clear_of_edges();
-        // pready already high ends the access at the next edge, so the reset follows it
-        if (apb_busy && !apb_done && apb_pready === 1'b1) begin
-          @(posedge pclk);
-          #(1.5);
-        end
-        if (apb_access_count == count)
-          phase = BEFORE_ACCESS;
-        else if (apb_busy && !apb_done)
-          phase = IN_ACCESS;
-        else
-          phase = AFTER_ACCESS;
         engine_reset_assert();
         #(width);
         clear_of_edges();
         rst_n = 1;
       end
     join
-    if (phase == IN_ACCESS && !error)
-      fail($sformatf("access to %h open at an engine reset ended without PSLVERR (%0.1f ns)", address, delay));
+    phase = access_phase();
     if (phase == AFTER_ACCESS && error)
       fail($sformatf("access to %h that ended before an engine reset got PSLVERR", address));
     if (error && !write && rdata !== 32'd0)
@@ -1293,12 +1520,93 @@ module ztf_engine_tb;
     wait_apb_allowed();
   endtask
 
+  // rst_n falls `lead` ns before the clk edge that follows `edges` + 1 clk edges
+  // after the start of a coefficient write.
+  task automatic reset_before_clk_edge(input int entry, input int word, input int edges, input real lead,
+                                       output int phase, output bit error);
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] rdata;
+
+    original = coef_model[4 * entry + word];
+    value = ~original ^ (32'h0001_0001 << (edges % 16));
+    @(posedge pclk);
+    #(0.3 * pclk_period);
+    fork
+      apb_access(1, coefficient_offset(entry, word), value, rdata, error);
+      begin
+        @(posedge pclk);
+        repeat (edges + 1) @(posedge clk);
+        #(clk_measured_period - lead);
+        rst_n = 0;
+        #(61.0 + 3.7 * real'(edges % 6));
+        engine_reset_release();
+      end
+    join
+    phase = access_phase();
+    if (phase == AFTER_ACCESS && error)
+      fail($sformatf("coefficient write that ended before an engine reset got PSLVERR (edge %0d)", edges));
+    wait_apb_allowed();
+
+    reg_read(coefficient_offset(entry, word), rdata);
+    if (!coefficient_outcome_ok(rdata, original, value, phase, error))
+      fail($sformatf("coefficient %0d word %0d reads %h after rst_n fell %0.1f ns before a clk edge (old %h, new %h)",
+                     entry, word, rdata, lead, original, value));
+    note_coefficient(entry, word, rdata);
+    check_coefficient_neighbours(entry, word);
+  endtask
+
+  // rst_n falls `lead` ns before the pclk edge `edges` + 1 pclk edges after the
+  // start of a register read. The read ends once, with PSLVERR and data 0 or
+  // with the value from before the reset.
+  task automatic reset_before_pclk_edge(input logic [11:0] address, input logic [31:0] value,
+                                        input logic [31:0] reset_value, input int edges, input real lead,
+                                        output int phase, output bit error);
+    logic [31:0] rdata;
+    longint ready_before;
+    real fall;
+    real since_clk;
+
+    reg_write(address, value);
+    ready_before = apb_ready_count;
+    @(posedge pclk);
+    #(0.3 * pclk_period);
+    fork
+      apb_access(0, address, 32'd0, rdata, error);
+      begin
+        @(posedge pclk);
+        repeat (edges) @(posedge pclk);
+
+        // a fall exactly at a clk edge would race in a zero-delay simulation
+        fall = $realtime + pclk_period - lead;
+        since_clk = fall - clk_rise_time;
+        since_clk = since_clk - clk_measured_period * real'(int'($floor(since_clk / clk_measured_period)));
+        if (since_clk < 0.02 || since_clk > clk_measured_period - 0.02)
+          lead = lead + 0.05;
+        #(pclk_period - lead);
+        rst_n = 0;
+        #(61.0 + 5.1 * real'(edges % 4));
+        engine_reset_release();
+      end
+    join
+    phase = access_phase();
+    wait_apb_allowed();
+
+    if (apb_ready_count - ready_before != 1)
+      fail($sformatf("read of %h open at an engine reset ended %0d times", address, apb_ready_count - ready_before));
+    if (phase == AFTER_ACCESS && error)
+      fail($sformatf("read of %h that ended before an engine reset got PSLVERR", address));
+    if (error && rdata !== 32'd0)
+      fail($sformatf("read of %h with PSLVERR returned %h", address, rdata));
+    if (!error && rdata !== value)
+      fail($sformatf("read of %h across an engine reset returned %h, expected %h from before it",
+                     address, rdata, value));
+    reg_check(address, reset_value, "register after an engine reset");
+  endtask
+
   task automatic run_reset_during_apb();
     real delays [] = '{3.1, 17.3, 29.9, 44.6, 63.2, 81.7, 104.4, 131.0, 166.5};
-    real widths [] = '{3.0, 9.4, 41.0, 230.0};
-    int phases [3];
-    int spare [$];
-    bit used [64];
+    real widths [] = '{61.0, 68.7, 97.4, 230.0};
     int phase;
     bit error;
     logic [31:0] rdata;
@@ -1308,27 +1616,19 @@ module ztf_engine_tb;
     int entry;
     int word;
     int step;
+    int sweep_edges;
+    int errors_before;
+    int served_before;
+    real lead;
 
     start_up();
     ready_percent = 100;
+    find_spare_entries();
 
-    // coefficient entries that no event uses, so fits stay exact while they change
-    foreach (used[k])
-      used[k] = 0;
-    for (int index = 0; index < SPARE_EVENTS; index++)
-      for (int lane = 0; lane < lanes; lane++)
-        if (expect_default[index][RESULT_BITS * lane +: RESULT_BITS] != '0)
-          used[coefficient_address(expect_default[index][RESULT_BITS * lane + 28 +: 10])] = 1;
-    foreach (used[k])
-      if (!used[k])
-        spare.push_back(k);
-    if (spare.size() == 0) begin
-      fail("testbench: every coefficient entry is used by the events");
-      return;
-    end
-
-    foreach (phases[k])
-      phases[k] = 0;
+    foreach (reset_phases[k])
+      reset_phases[k] = 0;
+    open_errors = 0;
+    open_served = 0;
     events_stop = 0;
     fork
       send_events(0, 100000, FRAME_SPACING, SPARE_EVENTS);
@@ -1338,38 +1638,33 @@ module ztf_engine_tb;
           // register write: never performed after the reset
           value = 32'(8 + 11 * k);
           reset_in_access(1, ADDR_OFFSET, value, delays[k], widths[step % widths.size()], phase, error, rdata);
-          phases[phase]++;
+          tally_phase(phase, error);
           step++;
           expected = (phase == BEFORE_ACCESS && !error) ? value : RESET_OFFSET;
           reg_check(ADDR_OFFSET, expected, "OFFSET after a write and an engine reset");
 
           // register read
           reset_in_access(0, ADDR_MIN_HITS, 32'd0, delays[k], widths[step % widths.size()], phase, error, rdata);
-          phases[phase]++;
+          tally_phase(phase, error);
           step++;
           if (!error && rdata !== RESET_MIN_HITS)
             fail($sformatf("MIN_HITS read across an engine reset returned %h", rdata));
           reg_check(ADDR_Z0_WINDOW, RESET_Z0_WINDOW, "Z0_WINDOW");
 
           // coefficient write: old or new value, no other word changed
-          entry = spare[k % spare.size()];
+          entry = spare_entries[k % spare_entries.size()];
           word = k % 4;
           original = coef_model[4 * entry + word];
           value = ~original ^ (32'h1 << k);
           reset_in_access(1, coefficient_offset(entry, word), value, delays[k], widths[step % widths.size()],
                           phase, error, rdata);
-          phases[phase]++;
+          tally_phase(phase, error);
           step++;
           reg_read(coefficient_offset(entry, word), rdata);
-          if (!(rdata === value && (phase != BEFORE_ACCESS || !error))
-              && !(rdata === original && (phase == IN_ACCESS || error)))
+          if (!coefficient_outcome_ok(rdata, original, value, phase, error))
             fail($sformatf("coefficient %0d word %0d reads %h after a write and an engine reset (old %h, new %h)",
                            entry, word, rdata, original, value));
-          for (int other = 0; other < 4; other++)
-            if (other != word)
-              check_coefficient(entry, other);
-          check_coefficient((entry + 1) % 64, word);
-          check_coefficient((entry + 63) % 64, word);
+          check_coefficient_neighbours(entry, word);
           write_coefficient(entry, word, original);
           check_coefficient(entry, word);
 
@@ -1377,18 +1672,51 @@ module ztf_engine_tb;
           word = 3 - word;
           reset_in_access(0, coefficient_offset(entry, word), 32'd0, delays[k], widths[step % widths.size()],
                           phase, error, rdata);
-          phases[phase]++;
+          tally_phase(phase, error);
           step++;
           if (!error && rdata !== coef_model[4 * entry + word])
             fail($sformatf("coefficient %0d word %0d read across an engine reset returned %h", entry, word, rdata));
         end
 
+        // rst_n a fraction of a nanosecond before each clk edge of a coefficient write
+        write_coefficient(spare_entries[0], 2, coef_model[4 * spare_entries[0] + 2]);
+        sweep_edges = int'((apb_end_time - apb_start_time) / clk_measured_period) + 2;
+        errors_before = open_errors;
+        served_before = open_served;
+        for (int edges = 0; edges <= sweep_edges; edges++) begin
+          entry = spare_entries[(edges + 1) % spare_entries.size()];
+          word = edges % 4;
+          lead = 0.1 + 0.1 * real'((edges * 4) % 9);
+          reset_before_clk_edge(entry, word, edges, lead, phase, error);
+          tally_phase(phase, error);
+        end
+        $display("bench: rst_n before %0d clk edges of a coefficient write: %0d open with PSLVERR, %0d answered",
+                 sweep_edges + 1, open_errors - errors_before, open_served - served_before);
+
+        // rst_n a fraction of a nanosecond before each pclk edge of a register read
+        reg_read(ADDR_OFFSET, rdata);
+        sweep_edges = int'((apb_end_time - apb_start_time) / pclk_period) + 1;
+        errors_before = open_errors;
+        served_before = open_served;
+        for (int edges = 0; edges <= sweep_edges; edges++) begin
+          lead = 0.9 - 0.1 * real'((edges * 4) % 9);
+          if (edges % 2 == 0)
+            reset_before_pclk_edge(ADDR_OFFSET, 32'(40 + edges), RESET_OFFSET, edges, lead, phase, error);
+          else
+            reset_before_pclk_edge(ADDR_Z0_WINDOW, 32'h0050_03A0 ^ 32'(edges), RESET_Z0_WINDOW, edges, lead,
+                                   phase, error);
+          tally_phase(phase, error);
+        end
+        $display("bench: rst_n before %0d pclk edges of a register read: %0d open with PSLVERR, %0d answered",
+                 sweep_edges + 1, open_errors - errors_before, open_served - served_before);
+
         // accesses that start inside a long reset
         engine_reset_assert();
-        #(3.0 * pclk_period);
+        wait_apb_sees_engine_reset();
         apb_check_error(1, ADDR_OFFSET, 32'd90, "OFFSET write during engine reset");
-        apb_check_error(1, coefficient_offset(spare[0], 0), 32'h1234_5678, "coefficient write during engine reset");
-        apb_check_error(0, coefficient_offset(spare[0], 0), 32'd0, "coefficient read during engine reset");
+        apb_check_error(1, coefficient_offset(spare_entries[0], 0), 32'h1234_5678,
+                        "coefficient write during engine reset");
+        apb_check_error(0, coefficient_offset(spare_entries[0], 0), 32'd0, "coefficient read during engine reset");
         engine_reset_release();
         wait_apb_allowed();
         reg_check(ADDR_OFFSET, RESET_OFFSET, "OFFSET");
@@ -1401,9 +1729,13 @@ module ztf_engine_tb;
     drain();
     check_status();
     $display("bench: engine resets before %0d, during %0d and after %0d APB accesses",
-             phases[BEFORE_ACCESS], phases[IN_ACCESS], phases[AFTER_ACCESS]);
-    if (phases[IN_ACCESS] < 12)
+             reset_phases[BEFORE_ACCESS], reset_phases[IN_ACCESS], reset_phases[AFTER_ACCESS]);
+    $display("bench: accesses open at an engine reset: %0d with PSLVERR, %0d answered before it",
+             open_errors, open_served);
+    if (reset_phases[IN_ACCESS] < 12)
       fail("testbench: too few engine resets fell inside an APB access");
+    if (open_errors == 0)
+      fail("testbench: no access open at an engine reset ended with PSLVERR");
   endtask
 
   // -------------------------------------------- coefficients in traffic
@@ -1641,16 +1973,25 @@ module ztf_engine_tb;
   initial begin
     errors = 0;
     cycle = 0;
+    pclk_cycle = 0;
     checking = 0;
-    reset_seen = 0;
-    release_edge = 0;
+    rst_samples = 3'b111;
     active_from = 0;
+    engine_out_time = 0.0;
     engine_out_known = 0;
+    engine_enter_time = 0.0;
+    engine_entries = 0;
+    rst_fall_time = 0.0;
     apb_done = 0;
     apb_busy = 0;
     apb_abandoned = 0;
     apb_access_count = 0;
-    apb_release_time = 0.0;
+    apb_start_time = 0.0;
+    apb_end_time = 0.0;
+    presetn_samples = 3'b111;
+    apb_checking = 0;
+    apb_quiet_until = 0;
+    apb_ready_count = 0;
     offset_unsettled = 0;
     status_window = 0;
     events_stop = 0;
@@ -1668,6 +2009,7 @@ module ztf_engine_tb;
     clk = 0;
     pclk = 0;
     clk_rise_time = 0.0;
+    clk_measured_period = 0.0;
     pclk_rise_time = 0.0;
     foreach (mask_table[number])
       mask_table[number] = '0;

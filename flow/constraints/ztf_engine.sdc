@@ -125,8 +125,8 @@ if {$mode eq "shift"} {
 }
 
 # ================================================================== asynchronous resets
-# rst_n and presetn are asserted asynchronously and released through
-# the reset synchronizers, so they have no clocked budget. The maximum
+# rst_n and presetn may change at any time and are taken at both edges
+# by the reset synchronizers, so they have no clocked budget. The maximum
 # delay keeps their wiring within one clk period and the hold check is
 # removed because no clock launches them.
 set reset_inputs [get_ports {rst_n presetn}]
