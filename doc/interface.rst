@@ -84,7 +84,10 @@ Note that a fifth accept offered while four are pending is not taken:
 The registers are reached over APB (AMBA 3, with ``PREADY`` and
 ``PSLVERR``). ``apb_paddr[1:0]`` is ignored. Every access takes wait states,
 because it crosses to the ``clk`` domain and back. The interface serves one
-access at a time, in order.
+access at a time, in order. It takes the address, direction and write data
+at the rising edge of ``pclk`` at which it starts the access, the first
+with ``apb_psel`` high once it is free (section 4.2), and ignores later
+changes on them within the same access.
 
 An access ends with ``apb_pslverr`` high, no effect and read data 0 when the
 address is not in the map below, or when the engine is in reset (section 4).

@@ -794,6 +794,54 @@ module ztf_engine_tb;
       fail($sformatf("%s at %h with PSLVERR returned %h, expected 0", what, address, rdata));
   endtask
 
+  // An access whose address, direction and write data are replaced before
+  // pclk edge `edges` after its start and held until apb_pready. This breaks
+  // the APB rule that they stay stable, to check that the interface acts on
+  // the values of its first edge only.
+  task automatic apb_access_moved(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input bit moved_write, input logic [11:0] moved_address,
+                                  input logic [31:0] moved_data, input int edges,
+                                  output logic [31:0] rdata, output bit error);
+    int waits;
+
+    // setup phase
+    @(negedge pclk);
+    apb_done = 0;
+    apb_abandoned = 0;
+    apb_busy = 1;
+    apb_access_count++;
+    apb_start_time = pclk_rise_time + pclk_period;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+
+    // access phase, then the bus replaced
+    @(negedge pclk);
+    apb_penable = 1;
+    repeat (edges - 1) @(negedge pclk);
+    if (apb_done)
+      fail($sformatf("testbench sequence: access to %h ended before its bus changed", address));
+    apb_pwrite = moved_write;
+    apb_paddr = moved_address;
+    apb_pwdata = moved_data;
+
+    waits = 0;
+    while (!apb_done) begin
+      @(negedge pclk);
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %h with its bus changed did not end", address));
+        break;
+      end
+    end
+    rdata = apb_rdata;
+    error = apb_error;
+    apb_busy = 0;
+    apb_idle();
+  endtask
+
   // An access is served when it starts after edge P1 + 1 and more than 4 pclk
   // cycles after edge E1 + 1.
   function automatic bit apb_allowed(input real start_time);
@@ -1738,6 +1786,104 @@ module ztf_engine_tb;
       fail("testbench: no access open at an engine reset ended with PSLVERR");
   endtask
 
+  // --------------------------------------- bus changed within an access
+  task automatic bus_change_coefficients();
+    int first;
+    int second;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+
+    first = spare_entries[0];
+    second = spare_entries[1];
+
+    // coefficient write that turns into a read of another entry
+    value = ~coef_model[4 * first + 2];
+    apb_access_moved(1, coefficient_offset(first, 2), value, 0, coefficient_offset(second, 2),
+                     ~coef_model[4 * second + 2], 2, rdata, error);
+    if (error)
+      fail("coefficient write with its bus changed ended with PSLVERR");
+    reg_read(coefficient_offset(first, 2), rdata);
+    if (rdata !== value)
+      fail($sformatf("coefficient %0d word 2 reads %h after a write with its bus changed, expected %h",
+                     first, rdata, value));
+    note_coefficient(first, 2, rdata);
+    check_coefficient_neighbours(first, 2);
+    check_coefficient(second, 2);
+
+    // coefficient write that turns into a read of CURV_CUTS
+    value = coef_model[4 * second] ^ 32'h5A5A_0F0F;
+    apb_access_moved(1, coefficient_offset(second, 0), value, 0, ADDR_CURV_CUTS, 32'h0000_7F7F, 1,
+                     rdata, error);
+    if (error)
+      fail("coefficient write with its bus changed ended with PSLVERR");
+    reg_read(coefficient_offset(second, 0), rdata);
+    if (rdata !== value)
+      fail($sformatf("coefficient %0d word 0 reads %h after a write with its bus changed, expected %h",
+                     second, rdata, value));
+    note_coefficient(second, 0, rdata);
+    check_coefficient_neighbours(second, 0);
+    reg_check(ADDR_CURV_CUTS, RESET_CURV_CUTS, "CURV_CUTS after a coefficient write with its bus changed");
+
+    // coefficient reads that turn into writes of other entries
+    value = ~coef_model[4 * second + 3];
+    apb_access_moved(0, coefficient_offset(first, 1), 32'd0, 1, coefficient_offset(second, 3), value, 4,
+                     rdata, error);
+    if (error || rdata !== coef_model[4 * first + 1])
+      fail($sformatf("coefficient %0d word 1 read with its bus changed returned %h (PSLVERR %b), expected %h",
+                     first, rdata, error, coef_model[4 * first + 1]));
+    check_coefficient(second, 3);
+
+    value = coef_model[4 * first] ^ 32'hFFFF_0000;
+    apb_access_moved(0, coefficient_offset(second, 2), 32'd0, 1, coefficient_offset(first, 0), value, 1,
+                     rdata, error);
+    if (error || rdata !== coef_model[4 * second + 2])
+      fail($sformatf("coefficient %0d word 2 read with its bus changed returned %h (PSLVERR %b), expected %h",
+                     second, rdata, error, coef_model[4 * second + 2]));
+    check_coefficient(first, 0);
+  endtask
+
+  task automatic bus_change_registers();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+
+    // register write that turns into a read of MIN_HITS
+    value = 32'h0050_03A0;
+    apb_access_moved(1, ADDR_Z0_WINDOW, value, 0, ADDR_MIN_HITS, 32'h0000_000B, 1, rdata, error);
+    if (error)
+      fail("Z0_WINDOW write with its bus changed ended with PSLVERR");
+    reg_check(ADDR_Z0_WINDOW, value, "Z0_WINDOW after a write with its bus changed");
+    reg_check(ADDR_MIN_HITS, RESET_MIN_HITS, "MIN_HITS after a Z0_WINDOW write with its bus changed");
+
+    // register write that turns into a read of an unmapped address
+    apb_access_moved(1, ADDR_MIN_HITS, 32'h0000_0003, 0, 12'h020, 32'hFFFF_FFFF, 3, rdata, error);
+    if (error)
+      fail("MIN_HITS write moved to an unmapped address ended with PSLVERR");
+    reg_check(ADDR_MIN_HITS, 32'h0000_0003, "MIN_HITS after a write with its bus changed");
+
+    // register read that turns into a write of Z0_WINDOW
+    apb_access_moved(0, ADDR_CURV_CUTS, 32'd0, 1, ADDR_Z0_WINDOW, 32'h0011_0022, 2, rdata, error);
+    if (error || rdata !== RESET_CURV_CUTS)
+      fail($sformatf("CURV_CUTS read with its bus changed returned %h (PSLVERR %b), expected %h",
+                     rdata, error, RESET_CURV_CUTS));
+    reg_check(ADDR_Z0_WINDOW, value, "Z0_WINDOW after a CURV_CUTS read with its bus changed");
+
+    // unmapped read that turns into a write of MIN_HITS
+    apb_access_moved(0, 12'h3FC, 32'd0, 1, ADDR_MIN_HITS, 32'h0000_000C, 1, rdata, error);
+    if (!error || rdata !== 32'd0)
+      fail($sformatf("unmapped read with its bus changed returned %h (PSLVERR %b), expected 0 with PSLVERR",
+                     rdata, error));
+    reg_check(ADDR_MIN_HITS, 32'h0000_0003, "MIN_HITS after an unmapped read with its bus changed");
+
+    // reset values back
+    reg_write(ADDR_Z0_WINDOW, RESET_Z0_WINDOW);
+    reg_write(ADDR_MIN_HITS, RESET_MIN_HITS);
+    reg_check(ADDR_Z0_WINDOW, RESET_Z0_WINDOW, "Z0_WINDOW");
+    reg_check(ADDR_MIN_HITS, RESET_MIN_HITS, "MIN_HITS");
+    reg_check(ADDR_CURV_CUTS, RESET_CURV_CUTS, "CURV_CUTS");
+  endtask
+
   // -------------------------------------------- coefficients in traffic
   task automatic run_coef_traffic();
     bit used [64];
@@ -1807,6 +1953,22 @@ module ztf_engine_tb;
       end
     join
     drain();
+    check_status();
+
+    // bus changed within accesses, on entries that the events do not use
+    find_spare_entries();
+    events_stop = 0;
+    fork
+      send_events(20, 100000, FRAME_SPACING, SPARE_EVENTS);
+      begin
+        bus_change_coefficients();
+        events_finish = 1;
+      end
+    join
+    events_finish = 0;
+    drain();
+    bus_change_registers();
+    check_all_coefficients();
     check_status();
   endtask
 
