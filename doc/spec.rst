@@ -446,14 +446,17 @@ W              12
 10 RTL Freeze
 =============
 
-The RTL (``rtl/``) is frozen at commit ``fa8fcab``, the last commit that
-changed it. The benches cover 99.1% of its lines and 97.0% of its branches
-with no exclusion (``signoff run --only coverage`` on commit ``3a618e1``),
-and the whole sign-off run on the routed database of run 8 proved the
-final netlist equal to this RTL. The first full pass (runs 6 and 8) was
-not taken to call for an RTL change: its worst setup path starts at a
-weak multiplexer cell that placement repair leaves driving a long net,
-and its hold misses come from clock skew, both matters of the flow (run
-record of run 8). A later change to the RTL needs a reason from a
-report, a review finding or a failing test, and the commit that makes it
-gives that reason.
+The RTL (``rtl/``) is frozen at commit ``a2445b4``. It was first frozen
+at commit ``fa8fcab`` after the first full pass (runs 6 and 8), whose
+worst setup path starts at a weak multiplexer cell that placement repair
+leaves driving a long net and whose hold misses come from clock skew, both
+matters of the flow (run record of run 8). A second review of the plan
+then showed three reset hazards (design review, section 3), and commit
+``a2445b4`` changed the reset synchronizers, the APB interface and the
+register file's response registers to remove them. On this RTL the
+benches cover 99.3% of its lines and 97.5% of its branches with no
+exclusion, and the mutant draw passes with 26 of 30 and 20 of 20 caught
+(``signoff run --only lock,design,bench,coverage,mutants`` on commit
+``e5fce32``). A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and
+the commit that makes it gives that reason.

@@ -352,8 +352,14 @@ while the stream reads every cycle, the events include ghost hits one to
 three bins from the track segments and 64 events with tracks at the corners
 of the pattern matrix, and the workload's accept windows tile its last 128
 events so that every one of their fits reaches the stream. With these
-changes the draw passes (run of commit fa8fcab). The survivors that remain
-are listed below with the reason that no test of the ports reaches them.
+changes the draw passes (run of commit fa8fcab). The reset change of
+commit a2445b4 brought one new survivor, the interface's held request
+reloaded in any state and not only at the start of an access. The
+specification then stated that the bus values are taken at that start,
+and the coefficient run changes them within eight accesses, which catches
+it. The draw passes again with 26 of 30 and 20 of 20 (run of commit
+e5fce32). The survivors that remain are listed below with the reason that
+no test of the ports reaches them.
 
 =========================================  ===============================================
 Mutant                                     Reason

@@ -59,9 +59,10 @@ report and the target check failed (skew 0.617 ns, SRAMs 0.313 ns early,
 utilization 58.5% after routing). `runs/route_run8.rst` gives the causes
 and the next steps.
 
-The RTL is frozen at commit fa8fcab, the last commit that changed it
-(specification, section 10); a later RTL change needs a reason from a
-report, a review finding or a failing test. The die is 2,401.44 x
+The RTL is frozen at commit a2445b4, which took both resets at both
+edges and made the APB crossing safe against either reset after a second
+review of the plan (specification, section 10); a later RTL change needs a
+reason from a report, a review finding or a failing test. The die is 2,401.44 x
 1,617.84 um (3,885,146 um2).
 
 ## Layout of the repository
