@@ -147,17 +147,19 @@ include flow/backend.mk
 # ================================================================== sign-off
 # The whole sign-off: every stage to GDS, the sign-off command and the
 # project's own checks. It takes hours and runs outside CI.
-SIGNOFF_OUT ?= build/signoff/ztf_engine
+SIGNOFF_OUT     ?= build/signoff/ztf_engine
+ECO_SIGNOFF_OUT ?= build/signoff/ztf_engine_eco
 
 .PHONY: signoff
 
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds
 	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >$(BUILD)/signoff.status
+	-timeout $(TIMEOUT) signoff run signoff/ztf_engine_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT); echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory xcheck; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory resets; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL).spef; echo $$? >>$(BUILD)/signoff.status
-	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json ECO_REPORT=$(ECO_SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	test "$$(sort -u $(BUILD)/signoff.status)" = 0
 
 # ================================================================== integration

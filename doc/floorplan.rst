@@ -27,8 +27,8 @@ in this document are those of the current RTL at ``LANES`` = 5.
 2 Die and Core
 ==============
 
-The core holds the measured cell area and the macros at 53%
-utilization. Flip-flops are counted at the size of their scan
+The core was sized to hold the measured cell area and the macros at 53%
+utilization, and the die was frozen with the RTL. Flip-flops are counted at the size of their scan
 replacements, because the core must hold the scan netlist. The cell
 area is taken after ABC's buffers are removed (section 8.1) and
 includes one tie cell for each constant pin.
@@ -38,22 +38,28 @@ The core is sized as given in the following table.
 ===================================  ===================
 Quantity                             Value
 ===================================  ===================
-Cell area, scan sized                824,411 um2
+Cell area, scan sized                826,049 um2
 Macro area (15 SRAMs)                1,170,294 um2
-Core area at 53%                     3,763,593 um2
+Core area at 53%                     3,766,589 um2
 Height at 1.5:1                      1,584.0 um
-Height the east column needs         1,580.0 um
+Height the east column needs         1,496.9 um
 Core (width x height)                2,370.7 x 1,587.6 um
 Aspect ratio                         1.49
 Core margin (x, y)                   15.36, 15.12 um
 Die (width x height)                 2,401.4 x 1,617.8 um
 ===================================  ===================
 
+The die of the table is the frozen outline. At the first freeze the
+rule below gave exactly this die from 824,411 um2 of cells. The reset
+change of the second freeze added 1,638 um2 (0.2%), for which the rule
+would give a core 1.92 um wider, and the flow keeps the frozen outline
+instead (53.0% either way). The floorplan report prints both.
+
 The height is rounded up to whole rows and the width to whole sites.
 Should a column need more height than the 1.5:1 rectangle gives, the
 core takes that height and keeps its area. The column that needs the
-most is the east one: 544.3 um of lower stack, the 302.4 um gap,
-650.2 um of upper stack and an 83.2 um channel under the north edge.
+most is the east one: 393.1 um of lower stack, the 302.4 um gap,
+718.2 um of upper stack and an 83.2 um channel under the north edge.
 The core margins are whole numbers of sites (32 x 0.48 um) and rows
 (4 x 3.78 um), so that the cell grid and the routing tracks share the
 die origin.
@@ -73,7 +79,7 @@ Column          x in core (um)      Contents
 ==============  ==================  ===========================================
 West            0 to 742.8          HM0, SS0, SS1, SS2, SS3, HM1, HM2
 Centre          742.8 to 1,545.9    lanes, fitter, decision, readout, registers
-East            1,545.9 to 2,370.7  FL0, FL1, CF0, CF1, CP0, CP1, FL2, FL3
+East            1,545.9 to 2,370.7  FL0, FL1, CF1, CF0, CP0, CP1, FL2, FL3
 ==============  ==================  ===========================================
 
 The west column is 702.83 um (SS) plus 40 um, and the east column is
@@ -104,10 +110,10 @@ SS2       RM_IHPSG13_2P_256x32_c2_bm_bist  R0      15.36       914.76
 SS3       RM_IHPSG13_2P_256x32_c2_bm_bist  MX      15.36       1,054.62
 HM1       RM_IHPSG13_1P_256x48_c2_bm_bist  R0      15.36       1,277.64
 HM2       RM_IHPSG13_1P_256x48_c2_bm_bist  MX      15.36       1,398.60
-FL0       RM_IHPSG13_1P_256x64_c2_bm_bist  MX      1,601.28    22.68
-FL1       RM_IHPSG13_1P_256x64_c2_bm_bist  R0      1,601.28    226.80
-CF0       RM_IHPSG13_1P_64x64_c2_bm_bist   MX      1,601.28    347.76
-CF1       RM_IHPSG13_1P_64x64_c2_bm_bist   R0      1,601.28    498.96
+FL0       RM_IHPSG13_1P_256x64_c2_bm_bist  MX      1,601.28    105.84
+FL1       RM_IHPSG13_1P_256x64_c2_bm_bist  R0      1,601.28    309.96
+CF1       RM_IHPSG13_1P_64x64_c2_bm_bist   MX      1,601.28    430.92
+CF0       RM_IHPSG13_1P_64x64_c2_bm_bist   R0      1,601.28    801.36
 CP0       RM_IHPSG13_1P_256x32_c2_bm_bist  MX      1,969.44    869.40
 CP1       RM_IHPSG13_1P_256x32_c2_bm_bist  R0      1,969.44    1,073.52
 FL2       RM_IHPSG13_1P_256x64_c2_bm_bist  MX      1,601.28    1,194.48
@@ -116,12 +122,17 @@ FL3       RM_IHPSG13_1P_256x64_c2_bm_bist  R0      1,601.28    1,398.60
 
 SS1 and SS2 face the west gap (612.4 to 914.8 um), where the segment
 pins enter and the receiver sits, so that the store's write port is
-next to the receiver. CF0 and CF1 share the channel nearest the east
-gap (567.0 to 869.4 um), which holds the decision unit, the readout and
-the east pins, with the fitter to its west. Both gaps lie somewhat
-below mid-height (45 um in the west, 91 um in the east), because the
-stacks above them and a channel under the north edge must fit. The
-north-east corner above FL3 (85 um) stays free for the clock root.
+next to the receiver. CF1 and CF0 face the east gap (499.0 to
+801.4 um) from below and above, so that the fitter in the gap reads both
+directly. The gap also holds the east pins and part of the readout and
+decision logic. In the first floorplan CF0 and CF1 were a facing pair
+below the gap, and their shared channel could be reached from the gap
+only round CF1. Fitter logic split between that channel and the gap then
+ran round the 784 um macro, which set the worst setup paths of run 8
+(section 8). Both gaps lie below mid-height (45 um in the west, 159 um in
+the east), because the stacks above them and a channel under the north
+edge must fit. The north-east corner above FL3 (85 um) stays free for
+the clock root.
 
 3.3 Channels and Gaps
 ---------------------
@@ -151,7 +162,7 @@ table.
 Ports                                                Edge    Range (um)
 ===================================================  ======  =========================
 ``seg_data``, ``seg_frame``                          west    y 622.4 to 904.8
-``trig_*``, ``acc_*``, ``rd_*``                      east    y 577.0 to 859.4
+``trig_*``, ``acc_*``, ``rd_*``                      east    y 509.0 to 791.4
 ``apb_*``, ``scan_*``, ``test_mode``, ``rst_n``,     south   x 758.2 to 1,561.3
 ``presetn``, ``pclk``
 ``clk``                                              north   x 2,376.5

@@ -11,7 +11,7 @@ BACKEND_RUN      = THREADS=$(BACKEND_THREADS) BUILD=$(BUILD)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 FINAL        = $(BUILD)/6_final
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds eco-revision
 
 # ================================================================== clock tree
 CTS_INPUTS = $(BUILD)/placed.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/regions.tcl flow/scripts/reset_tree.tcl $(SDC_FILE)
@@ -49,15 +49,27 @@ $(BUILD)/routed.odb: $(STAMPS)/route.hash
 
 route: $(BUILD)/routed.odb
 
-# ================================================================== final views
-FINAL_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/finish.tcl $(SDC_FILE)
+# ================================================================== timing repair on the routed database
+ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
-$(STAMPS)/final.hash: $(BUILD)/routed.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD)/routed.odb FORCE
+	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	rm -f $@
+	$(BACKEND_RUN) ECO_NAME=eco INPUT=$(BUILD)/routed.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+eco: $(BUILD)/eco.odb
+
+# ================================================================== final views
+FINAL_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/finish.tcl $(SDC_FILE)
+
+$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
 	@$(call hash_inputs,$(FINAL_INPUTS),final,THREADS=$(BACKEND_THREADS))
 
 $(FINAL).odb: $(STAMPS)/final.hash
 	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef
-	$(BACKEND_RUN) INPUT=$(BUILD)/routed.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
+	$(BACKEND_RUN) INPUT=$(BUILD)/eco.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 $(FINAL).def: $(FINAL).odb
 
@@ -90,3 +102,36 @@ $(FINAL).gds: $(FINAL).def $(BUILD)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 gds: $(FINAL).gds
+
+# ================================================================== ECO revision at 138 MHz
+# Timing repair rounds on the signed-off 133 MHz database, with RTL,
+# outline, pins, macros, grid and clock tree unchanged.
+ECO_BUILD  = $(dir $(BUILD))ztf_engine_eco
+ECO_FINAL  = $(ECO_BUILD)/6_final
+ECO_PERIOD = 7.246
+ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD)
+
+$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILE)
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -f $@
+	$(ECO_RUN) ECO_NAME=round1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/round1.odb flow/scripts/finish.tcl
+	rm -f $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef
+	$(ECO_RUN) INPUT=$(ECO_BUILD)/round1.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
+
+$(ECO_FINAL).def: $(ECO_FINAL).odb
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def $(BUILD)/klayout.lyt
+	rm -f $@
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' timeout $(TIMEOUT) klayout -zz -rd design_name=ztf_engine \
+	    -rd in_def=$(ECO_FINAL).def \
+	    -rd in_files="$(GDS_CELLS)" \
+	    -rd seal_file="" \
+	    -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+eco-revision: $(ECO_FINAL).gds
+

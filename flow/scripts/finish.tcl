@@ -40,15 +40,18 @@ set report  $::env(REPORT_DIR)/final_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-timing_summary $summary "7.519 ns"
+set period [expr {[info exists ::env(ZTF_CLK_PERIOD)] ? $::env(ZTF_CLK_PERIOD) : 7.519}]
+timing_summary $summary "$period ns"
 
 # The ECO revision's period is read from the environment by the SDC.
-set ::env(ZTF_CLK_PERIOD) 7.246
-load_constraints
-set_propagated_clock [all_clocks]
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/final_timing_7246.txt
-timing_summary $summary "7.246 ns"
-unset ::env(ZTF_CLK_PERIOD)
+if {$period != 7.246} {
+    set ::env(ZTF_CLK_PERIOD) 7.246
+    load_constraints
+    set_propagated_clock [all_clocks]
+    report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $::env(REPORT_DIR)/final_timing_7246.txt
+    timing_summary $summary "7.246 ns"
+    unset ::env(ZTF_CLK_PERIOD)
+}
 
 close $summary
 puts [exec cat $::env(REPORT_DIR)/final.txt]

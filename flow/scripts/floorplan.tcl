@@ -152,16 +152,26 @@ set margin_x    [expr {32 * $site_width}]
 set margin_y    [expr {4 * $row_height}]
 
 set column_height 0.0
-foreach {lower upper} {{hm0 ss0 ss1} {ss2 ss3 hm1 hm2} {fl0 fl1 cf0 cf1} {cp0 cp1 fl2 fl3}} {
+foreach {lower upper} {{hm0 ss0 ss1} {ss2 ss3 hm1 hm2} {fl0 fl1 cf1} {cf0 cp0 cp1 fl2 fl3}} {
     set upper_first [expr {[llength $lower] % 2 ? "R0" : "MX"}]
     set height [expr {[stack_height $lower MX] + $edge_gap + [stack_height $upper $upper_first] + $pin_channel}]
     set column_height [expr {max($column_height, $height)}]
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area / $aspect), $column_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_area      [expr {($cell_area + $macro_area) / $utilization}]
+set derived_height [expr {max(sqrt($core_area / $aspect), $column_height)}]
+set derived_height [expr {ceil($derived_height / $row_height) * $row_height}]
+set derived_width  [expr {ceil($core_area / $derived_height / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL, when the rule above gave this die
+# from the measured area. It is kept while later changes move the area by
+# a few tenths of a percent, and the utilization is reported as it comes.
+set frozen_die {2401.44 1617.84}
+set core_width  [expr {[lindex $frozen_die 0] - 2 * $margin_x}]
+set core_height [expr {[lindex $frozen_die 1] - 2 * $margin_y}]
+if {$core_height < $column_height} {
+    error "floorplan: the macro columns need [format %.2f $column_height] um of the frozen core's $core_height um"
+}
 
 set core_llx $margin_x
 set core_lly $margin_y
@@ -208,9 +218,11 @@ proc place_column {lower upper side} {
 # store pair SS1 and SS2 facing the receiver's gap.
 lassign [place_column {hm0 ss0 ss1} {ss2 ss3 hm1 hm2} west] west_gap_bottom west_gap_top west_top
 
-# East column: fit latency, coefficients next to the gap and the
-# fitter, then capture and fit latency.
-lassign [place_column {fl0 fl1 cf0 cf1} {cp0 cp1 fl2 fl3} east] east_gap_bottom east_gap_top east_top
+# East column: fit latency, then the coefficient pair CF1 and CF0 facing
+# the fitter's gap from both sides, then capture and fit latency. With
+# both in the lower stack as a facing pair, their shared channel could
+# be reached from the gap only round CF1.
+lassign [place_column {fl0 fl1 cf1} {cf0 cp0 cp1 fl2 fl3} east] east_gap_bottom east_gap_top east_top
 
 # ================================================================== keep-outs
 foreach inst $macros {
@@ -257,6 +269,7 @@ puts $report [format "%-28s %8.2f x %8.2f um" "die" $die_urx $die_ury]
 puts $report [format "%-28s %8.2f x %8.2f um" "core" $core_width $core_height]
 puts $report [format "%-28s %12.2f" "aspect ratio" [expr {$core_width / $core_height}]]
 puts $report [format "%-28s %12.1f %%" "utilization" $util]
+puts $report [format "%-28s %8.2f x %8.2f um" "core from the area rule" $derived_width $derived_height]
 puts $report [format "%-28s %8.2f to %8.2f um" "west column" $core_llx $west_edge]
 puts $report [format "%-28s %8.2f to %8.2f um" "centre column" $west_edge $east_edge]
 puts $report [format "%-28s %8.2f to %8.2f um" "east column" $east_edge $core_urx]

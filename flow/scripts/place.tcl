@@ -34,11 +34,63 @@ set density 0.60
 global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
     -density $density -pad_left 1 -pad_right 1
 
+# ================================================================== read registers
+# An SRAM read leaves about 2 ns of the cycle after its access time at
+# the slow corner, so the register that takes it must sit at the macro's
+# pin. Left to the placer, some were pulled a millimetre toward the logic
+# that reads them, behind three wire buffers. Each is fixed beside its
+# pin, just outside the macro's halo, and the rest is placed again
+# around them.
+source $::env(FLOW_DIR)/scripts/regions.tcl
+
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set row_origin [[$block getCoreArea] yMin]
+set pinned {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box  [$macro getBBox]
+    set halo [$macro getHalo]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+            set y [expr {[$box yMin] - [$halo yMin] - $row_height}]
+            set y [expr {$row_origin + (($y - $row_origin) / $row_height) * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + [$halo yMax]}]
+            set y [expr {$row_origin + (($y - $row_origin + $row_height - 1) / $row_height) * $row_height}]
+        }
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $macro || [[$cell getMaster] isBlock]} {
+                continue
+            }
+            $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+            $cell setPlacementStatus FIRM
+            lappend pinned $cell
+        }
+    }
+}
+puts "place: [llength $pinned] read registers fixed at their SRAM pins"
+
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+    -density $density -pad_left 1 -pad_right 1
+
+foreach cell $pinned {
+    $cell setPlacementStatus PLACED
+}
+
 # ================================================================== scan chains
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 
 # ================================================================== reset release
-source $::env(FLOW_DIR)/scripts/regions.tcl
 source $::env(FLOW_DIR)/scripts/reset_tree.tcl
 build_reset_trees
 global_connect

@@ -1,0 +1,196 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed database
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+load_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set stage $::env(ECO_NAME)
+
+# ================================================================== parasitics
+# The repair reads the extracted parasitics. A net that the repair
+# changes is estimated from its global route until it is extracted again.
+proc extract_and_read {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc timing_summary {file label} {
+    puts $file [format "%-30s %10.3f ns" "$label setup WNS, slow" [sta::worst_slack -max -corner slow]]
+    puts $file [format "%-30s %10.3f ns" "$label setup TNS, slow" [sta::total_negative_slack -max -corner slow]]
+    puts $file [format "%-30s %10.3f ns" "$label hold WNS, fast" [sta::worst_slack -min -corner fast]]
+    puts $file [format "%-30s %10.3f ns" "$label hold TNS, fast" [sta::total_negative_slack -min -corner fast]]
+    puts $file [format "%-30s %10.3f ns" "$label hold WNS, slow" [sta::worst_slack -min -corner slow]]
+}
+
+extract_and_read $::env(BUILD)/${stage}_before.spef
+set summary [open $report_dir/$stage.txt w]
+timing_summary $summary "before"
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/${stage}_before_timing.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    >> $report_dir/${stage}_before_timing.txt
+
+# ================================================================== snapshot
+# Every cell's master and place before the repair. Only cells that the
+# repair adds or resizes may move, and only their nets are routed again.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+
+# Nets that the repair changes are estimated from placement. Estimates
+# from the global route stop the repair here with GRT-0229 (an edge usage
+# of 65535 on a routed database).
+estimate_parasitics -placement
+read_spef $::env(BUILD)/${stage}_before.spef
+
+# ================================================================== repair
+# The wrappers' hold cells are released, because buffering stops at a
+# net that feeds a dont_touch cell, and held again afterwards. Buffer
+# removal is off, so none of them can go; any that the repair resizes is
+# counted in the report. scan_en and test_mode stay free, so that the
+# shift paths are repaired too.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set hold_cells [$inst getName] [[$inst getMaster] getName]
+        $inst setDoNotTouch 0
+    }
+}
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUFFER_PERCENT) : 2}]
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+    -repair_tns 100 -max_buffer_percent $percent
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $percent
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+set hold_resized 0
+dict for {name master} $hold_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: hold cell $name was removed"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr hold_resized
+    }
+    $inst setDoNotTouch 1
+}
+
+# ================================================================== legalisation
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# Nets on a new, resized or moved cell get a new global route. The
+# detailed route is then redone for every net from the global routes:
+# the router cannot take up its own wires again (DRT-1010 on off-grid
+# jogs at SRAM and block pins), and with guides in place it routes every
+# net anyway.
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+}
+set changed_nets [dict size $nets]
+puts "eco: [llength $changed] cells added or resized, $changed_nets nets on them"
+
+global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# ================================================================== detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+    incr antenna_rounds
+}
+check_antennas -report_file $report_dir/${stage}_antennas.txt
+
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+# ================================================================== reports
+extract_and_read $::env(BUILD)/${stage}_after.spef
+timing_summary $summary "after"
+puts $summary [format "%-30s %10d" "cells added or resized" [llength $changed]]
+puts $summary [format "%-30s %10d" "nets on changed cells" $changed_nets]
+puts $summary [format "%-30s %10d" "hold cells resized" $hold_resized]
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $report_dir/${stage}_timing.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    >> $report_dir/${stage}_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/${stage}_timing.txt
+puts [exec cat $report_dir/$stage.txt]
+report_design_area
+
+write_db $::env(OUTPUT)
