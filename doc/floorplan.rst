@@ -142,14 +142,18 @@ Every macro keeps a halo of 40 um toward the centre and 10 um above and
 below, inside which no row remains.
 
 The channel height is set by the pair that sends the most signals
-through its mouth. CF0 and CF1 have 201 connected signal pins each, 402
-in all, and FL0 and FL1 have 278 together. The channel carries about
-390 horizontal tracks on Metal3 and Metal5, and Metal5 over each macro
-adds about 110 (CF) to 210 (FL) more after the power straps, so the CF
-mouth is about 65% used. The 63 um between the halos holds each pair's
-read registers and hold delay cells: for CF0 and CF1, 128 scan
-flip-flops (63.5 um2) and 268 delay cells (16.3 um2) fill about a
-quarter of it.
+through its mouth. FL0 and FL1 have 278 connected signal pins together.
+The channel carries about 390 horizontal tracks on Metal3 and Metal5,
+and Metal5 over each FL macro adds about 210 more after the power
+straps. CF0 and CF1 (201 signal pins each) face the east gap and need no
+channel. The 63 um between the halos holds each pair's read registers
+and hold delay cells, and the rest of the channel is open to logic.
+
+A trial that kept all other logic out of the channels, so that nothing
+there would reach round a macro, doubled the nets through the FL0 and
+FL1 mouth (466 against 219) and overflowed the global route (509 and,
+with the channels half open, 792 GCell edges). The channels therefore
+stay open, and only the read registers are fixed (section 8.1).
 
 4 Pins
 ======
@@ -267,7 +271,18 @@ the placer's own repair kept virtual, because kept repair removes
 buffers, the hold cells among them. The hold cells are released from
 dont_touch during this stage, because buffering stops on a net that
 feeds a dont_touch cell (RSZ-3006), and the stage fails unless each is
-found unchanged at its end. Scan chains are then stitched,
+found unchanged at its end.
+
+After the first global placement every register on an SRAM output pin
+(626 of them) is fixed beside its pin, one row outside the macro's halo
+in the channel or gap that the pin faces, and global placement runs a
+second time around them. They are released before repair and
+legalization. An SRAM read at the slow corner takes 5.3 to 5.7 ns of the
+7.519 ns period, and one read register left a millimetre from its
+macro, behind three wire buffers, set the worst path of a trial route
+(-0.627 ns at global route).
+
+Scan chains are then stitched,
 ``repair_design`` buffers the high-fanout nets (``scan_en`` and the
 resets among them) and meets the kit's fanout limit of 8,
 ``repair_timing`` repairs setup, and the detailed placer legalizes. ``scan_en`` and ``test_mode`` are left free
@@ -391,6 +406,41 @@ length bound of 400 um in placement repair was tried in run 8 and
 removed, since it put repeater chains on straight lines through the
 SRAM stacks, and global routing then ended with 854 overflows over
 the east column's macros.
+
+9.4 Repair on the Routed Database
+---------------------------------
+
+The routed database goes through one more repair stage
+(``flow/scripts/eco.tcl``) before the final views. It extracts the
+routed parasitics. Every logic cell whose output then misses the slew
+or capacitance limit first gets an ``sg13g2_buf_8`` beside it: such a
+net runs round an SRAM, far longer than its Steiner tree, and the
+repair, which plans buffers on that tree, would leave the weak driver on
+the long wire. The stage then repairs slew and capacitance, setup with a
+margin of 0.03 ns and hold with a margin of 0.03 ns, with buffer removal
+off and at most 2% of the cells added in each repair. The wrappers' hold
+cells are released during the repair, and the report counts any that
+were resized. Only the new and resized cells are legalized, with every
+other cell locked, and the global route is updated for the nets on them.
+The detailed route is then redone from the global routes for every net,
+because the router cannot read back its own wires to the SRAM and block
+pins (``DRT-1010``, non-orthogonal wire, at their off-grid jogs), and with
+guides in place it routes every net in any case. Changed nets are
+estimated from placement during the repair: estimates from the global
+route stopped the repair with ``GRT-0229`` on the routed database.
+
+9.5 ECO Revision
+----------------
+
+The 138 MHz revision starts from the signed-off database of the 133 MHz
+flow (``build/ztf_engine/6_final.odb``) and runs the same repair stage
+with ``clk`` at 7.246 ns (``make eco-revision``, into
+``build/ztf_engine_eco``). RTL, outline, pins, macros, grid and clock
+tree stay as they are. Its sign-off configuration
+(``signoff/ztf_engine_eco.toml``) has the same limits, takes the period
+through the SDC's ``ZTF_CLK_PERIOD``, and holds logic, clock tree, pins,
+pin order and outline to the start database in its ``[frozen]`` table.
+The target check holds the cells added or moved to 4% of the start's.
 
 10 Checks
 =========

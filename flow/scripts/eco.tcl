@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/regions.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -82,6 +83,41 @@ foreach inst [$block getInsts] {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUFFER_PERCENT) : 2}]
+
+# A net that the router takes round an SRAM is far longer than its
+# Steiner tree, so the repair, which plans buffers on that tree, leaves
+# its weak driver on the long wire. Every logic cell whose output misses
+# the slew or capacitance limit on the extracted wire gets a strong
+# buffer beside it first.
+set violators $report_dir/${stage}_violators.txt
+report_check_types -max_slew -max_capacitance -violators -corner slow > $violators
+set detour_buffers 0
+set detour_pins {}
+foreach line [split [exec cat $violators] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [dict exists $detour_pins $pin_name]} {
+        continue
+    }
+    dict set detour_pins $pin_name 1
+    set inst [$iterm getInst]
+    set net  [$iterm getNet]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -location [list [regions_micron $x] [regions_micron $y]] \
+        -buffer_name eco_detour_$detour_buffers -net_name eco_detour_net_$detour_buffers
+    incr detour_buffers
+}
+puts "eco: $detour_buffers strong buffers on long routed nets"
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
@@ -182,6 +218,7 @@ if {![design_is_routed]} {
 extract_and_read $::env(BUILD)/${stage}_after.spef
 timing_summary $summary "after"
 puts $summary [format "%-30s %10d" "cells added or resized" [llength $changed]]
+puts $summary [format "%-30s %10d" "strong buffers, long nets" $detour_buffers]
 puts $summary [format "%-30s %10d" "nets on changed cells" $changed_nets]
 puts $summary [format "%-30s %10d" "hold cells resized" $hold_resized]
 close $summary
