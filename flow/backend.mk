@@ -109,7 +109,8 @@ gds: $(FINAL).gds
 ECO_BUILD  = $(dir $(BUILD))ztf_engine_eco
 ECO_FINAL  = $(ECO_BUILD)/6_final
 ECO_PERIOD = 7.246
-ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD)
+ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
+             ECO_BUFFER_PERCENT=1
 
 $(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports

@@ -214,6 +214,9 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
+# Written ahead of extraction, which drops the router's patches.
+write_db $::env(OUTPUT)
+
 # ================================================================== reports
 extract_and_read $::env(BUILD)/${stage}_after.spef
 timing_summary $summary "after"
@@ -229,5 +232,3 @@ report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/${stage}_timing.txt
 puts [exec cat $report_dir/$stage.txt]
 report_design_area
-
-write_db $::env(OUTPUT)
