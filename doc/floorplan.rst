@@ -166,13 +166,17 @@ table.
 Ports                                                Edge    Range (um)
 ===================================================  ======  =========================
 ``seg_data``, ``seg_frame``                          west    y 622.4 to 904.8
-``trig_*``, ``acc_*``, ``rd_*``                      east    y 509.0 to 791.4
+``trig_*``, ``acc_*``                                east    y 509.0 to 791.4
+``rd_*``                                             east    y 998.2 to 1,063.5
 ``apb_*``, ``scan_*``, ``test_mode``, ``rst_n``,     south   x 758.2 to 1,561.3
 ``presetn``, ``pclk``
 ``clk``                                              north   x 2,376.5
 ===================================================  ======  =========================
 
-The west and east ranges are the gaps less the halos. The south range is
+The west range and the first east range are the gaps less the halos.
+The stream's pins face the capture channel between CP0 and CP1, where
+its multiplexer and output registers sit beside the CP read registers.
+In the gap, their nets ran round CF0 and set the worst paths of run 9. The south range is
 the centre column. ``clk`` is 9.6 um west of the core's north-east
 corner, beside the clock root.
 

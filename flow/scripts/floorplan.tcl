@@ -247,14 +247,20 @@ foreach key {fl0 fl1 cf0 cf1 cp0 cp1 fl2 fl3} {
 place_pin -pin_name clk -layer Metal2 -location [list [expr {$core_urx - 20 * $site_width}] $die_ury] \
     -pin_size {0.2 1.0} -force_to_die_boundary
 
-set west_pins  [concat [get_ports {seg_data[*]}] [get_ports seg_frame]]
-set east_pins  [get_ports {trig_valid trig_bits[*] acc_valid acc_ready rd_data[*] rd_valid rd_last rd_ready}]
+set west_pins   [concat [get_ports {seg_data[*]}] [get_ports seg_frame]]
+set east_pins   [get_ports {trig_valid trig_bits[*] acc_valid acc_ready}]
+set stream_pins [get_ports {rd_data[*] rd_valid rd_last rd_ready}]
 set south_pins [get_ports {rst_n pclk presetn apb_* scan_en test_mode scan_in[*] scan_out[*]}]
 
 set_io_pin_constraint -pin_names $west_pins \
     -region "left:[expr {$west_gap_bottom + $halo_y}]-[expr {$west_gap_top - $halo_y}]"
 set_io_pin_constraint -pin_names $east_pins \
     -region "right:[expr {$east_gap_bottom + $halo_y}]-[expr {$east_gap_top - $halo_y}]"
+# The stream reads the capture pair, so its pins face their channel.
+set capture_bottom [micron [[[dict get $macro_by_key cp0] getBBox] yMax]]
+set capture_top    [micron [[[dict get $macro_by_key cp1] getBBox] yMin]]
+set_io_pin_constraint -pin_names $stream_pins \
+    -region "right:[expr {$capture_bottom + $halo_y}]-[expr {$capture_top - $halo_y}]"
 set_io_pin_constraint -pin_names $south_pins \
     -region "bottom:$west_edge-$east_edge"
 
