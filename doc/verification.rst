@@ -22,14 +22,15 @@ counts as a failure.
 The scripts, their make targets and their run times on this machine are
 listed below.
 
-=====================  ==============  ===========================  ========
-Script                 Make target     Input                        Run time
-=====================  ==============  ===========================  ========
-scripts/scan_shift.sh  scan-shift      placed database, chain list  2 min
-scripts/xcheck.sh      xcheck          RTL                          20 s
-clock_report.tcl       clock-report    database with a clock tree   35 s
-check_targets.py       targets         sign-off and clock reports   1 s
-=====================  ==============  ===========================  ========
+======================  ==============  ===========================  ========
+Script                  Make target     Input                        Run time
+======================  ==============  ===========================  ========
+scripts/scan_shift.sh   scan-shift      placed database, chain list  2 min
+scripts/xcheck.sh       xcheck          RTL                          20 s
+scripts/reset_check.sh  resets          RTL                          70 s
+clock_report.tcl        clock-report    database with a clock tree   35 s
+check_targets.py        targets         sign-off and clock reports   1 s
+======================  ==============  ===========================  ========
 
 2 Scan Shift
 ============
@@ -318,7 +319,7 @@ with 1.
 ==============
 
 The make targets call the scripts on the files of the build, as listed
-below. ``xcheck`` needs no build.
+below. ``xcheck`` and ``resets`` need no build.
 
 ============  ===============================================================
 Target        Files
@@ -327,6 +328,7 @@ scan-shift    ``SCAN_DB`` (default ``build/ztf_engine/placed.odb``;
               ``make signoff`` passes ``6_final.odb``),
               ``reports/scan_chains.txt``
 xcheck        sources of ``design.json``
+resets        sources of ``design.json``
 clock-report  ``CLOCK_DB`` (default ``build/ztf_engine/6_final.odb``),
               ``CLOCK_SPEF``, writes ``reports/clock_report.txt``
 targets       ``SIGNOFF_REPORT`` (default
@@ -334,11 +336,18 @@ targets       ``SIGNOFF_REPORT`` (default
               and ``ECO_REPORT`` when set
 ============  ===============================================================
 
-``make signoff`` runs the sign-off command and then each of these four
-on the final database (the clock report with the flow's extraction,
-``6_final.spef``). It runs all of them even when one fails, and fails
-when any did. On run 8 the scan shift and the four-state run passed, and
-the clock report and the target check failed (``runs/route_run8.rst``).
+``make signoff`` builds both revisions to GDS, runs the sign-off command
+on each (``signoff/ztf_engine.toml`` and ``signoff/ztf_engine_eco.toml``)
+and then each of these five (the scan shift and the clock report on the
+133 MHz final database, the clock report with the flow's extraction,
+``6_final.spef``, and the target check with the ECO revision's report).
+It runs all of them even when one fails, and fails when any did. On run 9
+the scan shift, the four-state run and the reset hazard check passed,
+and the clock report and the target check failed (utilization 58.5%,
+insertion 3.741 ns, skew 1.770 ns, SRAMs 0.320 ns early;
+``runs/route_run9.rst``). The ECO revision's sign-off and the target
+check's ECO line have not run yet, and the run was made stage by stage,
+not as one ``make signoff``.
 
 8 Mutants
 =========

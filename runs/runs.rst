@@ -11,18 +11,20 @@ Every run that decided something is listed below, newest last. Times are
 slack at the slow corner in ns. A dash marks a figure that the stage does
 not give.
 
-====  =======  ============  =======  =======  =====  ========  =====  ============  =====================
-Run   Commit   Stage         WNS      TNS      Hold   Overflow  DRC    Area (um2)    Record
-====  =======  ============  =======  =======  =====  ========  =====  ============  =====================
-1     e76c40a  synthesis     \-       \-       \-     \-        \-     783,689       synthesis.rst
-2     32a364e  placement     -0.761   -32.07   \-     \-        \-     \-            placement.rst
-3     32a364e  placement     -0.673   -36.04   \-     \-        \-     \-            placement.rst
-4     32a364e  placement     -0.143   -2.41    \-     \-        \-     \-            placement.rst
-5     fa3d68f  placement     -0.247   -3.24    \-     \-        \-     \-            placement.rst
-6     182cdcd  route, GDS    -3.247   -172.7   -0.242  0        0      \-            first_route.rst
-7     4804d97  placement     -0.353   -5.22    \-     \-        \-     \-            placement.rst
-8     3a618e1  route, GDS    -2.792   -119.3   -0.098  0        0      2,200,403     route_run8.rst
-====  =======  ============  =======  =======  =====  ========  =====  ============  =====================
+====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
+Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um2)  Record
+====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
+1     e76c40a  synthesis   \-      \-      \-      \-        \-         783,689     synthesis.rst
+2     32a364e  placement   -0.761  -32.07  \-      \-        \-         \-          placement.rst
+3     32a364e  placement   -0.673  -36.04  \-      \-        \-         \-          placement.rst
+4     32a364e  placement   -0.143  -2.41   \-      \-        \-         \-          placement.rst
+5     fa3d68f  placement   -0.247  -3.24   \-      \-        \-         \-          placement.rst
+6     182cdcd  route, GDS  -3.247  -172.7  -0.242  0         0          \-          first_route.rst
+7     4804d97  placement   -0.353  -5.22   \-      \-        \-         \-          placement.rst
+8     3a618e1  route, GDS  -2.792  -119.3  -0.098  0         0          2,200,403   route_run8.rst
+9     5c69fb2  route, GDS  -1.096  -13.09  +0.028  0         45,671     2,200,167   route_run9.rst
+9b    070fde1  route, GDS  -1.096  -13.09  +0.028  0         \-         2,200,167   route_run9.rst
+====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
 ABC's buffers, without the macros (1.17 mm2).
@@ -37,3 +39,14 @@ folder, followed by the whole sign-off run. Its WNS, TNS and hold figures
 are the sign-off command's (setup at the slow corner, hold at the fast
 corner; the TNS column gives the sum over the 126 missing endpoints), and
 its area is the standard-cell and macro area that the final stage reports.
+
+Run 9 is the committed flow of commit 5c69fb2 from synthesis to GDS with
+the whole sign-off run; its figures are the sign-off command's, as for
+run 8 (hold at the fast corner; the slow corner missed hold by 9 ps on
+one endpoint), and its DRC count is the kit deck's. Its minimum-area misses come
+from the repair stage, which dropped the router's patches. Run 9b is the
+repair stage of commit 070fde1 run again on run 9's routed database,
+with the final views and GDS and the sign-off checks named in its
+record. Trials A to G on the way to run 9 (global route and earlier)
+are given in the record of run 9.
+
