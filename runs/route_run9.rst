@@ -165,6 +165,7 @@ below for the checks that did not pass.
    FAIL  routing rules/Min_Area/Metal2: 8433, Metal3: 764, Metal4: 424; Metal_Spacing/Metal2: 14
                  note: no wire has a patch: extract_parasitics drops them, so write the
                  database and the DEF before it
+   FAIL  drc     M2.d (min. Metal2 area): 41066, M3.d: 3317, M4.d: 1275, M2.b: 9, M2.a: 4
 
 Hold at the fast and typical corners passed, and the hold miss at the
 slow corner lies behind the late clock branch below. Setup at sign-off
