@@ -95,3 +95,9 @@ max    = 24.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 96.0
+
+# Outline: the frozen die of 2,401.44 x 1,617.84 um, sized from the scan
+# netlist and the macros at 53% utilization, at about 1.5:1.
+[[goal]]
+figure = "die_area_um2"
+max    = 3885200.0
