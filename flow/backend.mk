@@ -50,7 +50,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.hash
 route: $(BUILD)/routed.odb
 
 # ================================================================== timing repair on the routed database
-ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco.hash: $(BUILD)/routed.odb FORCE
 	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS))
@@ -62,7 +62,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 eco: $(BUILD)/eco.odb
 
 # ================================================================== final views
-FINAL_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/finish.tcl $(SDC_FILE)
+FINAL_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
 	@$(call hash_inputs,$(FINAL_INPUTS),final,THREADS=$(BACKEND_THREADS))
@@ -112,12 +112,12 @@ ECO_PERIOD = 7.246
 ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
              ECO_BUFFER_PERCENT=1
 
-$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/eco.tcl $(SDC_FILE)
+$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/round1.odb flow/scripts/finish.tcl
+$(ECO_FINAL).odb: $(ECO_BUILD)/round1.odb flow/scripts/parasitics.tcl flow/scripts/finish.tcl
 	rm -f $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef
 	$(ECO_RUN) INPUT=$(ECO_BUILD)/round1.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
 

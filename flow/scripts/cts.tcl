@@ -96,6 +96,7 @@ proc pin_location {iterm} {
 set clk_net    [[$block findBTerm clk] getNet]
 set gate_cell  sg13g2_slgcp_1
 set clone_min  8
+set clone_reach 150.0
 set clone_count 0
 set clone_report {}
 
@@ -122,6 +123,26 @@ foreach inst [$block getInsts] {
             dict set large $region $members
         } else {
             dict set small $region $members
+        }
+    }
+    # A small group far from every large one gets a clone of its own.
+    # Joined to a large group, it hung on one leaf wire of up to 500 um,
+    # whose registers saw over 300 ps of clock slew.
+    if {[dict size $large] > 0} {
+        dict for {region members} $small {
+            set nearest 1e12
+            foreach member $members {
+                dict for {target target_members} $large {
+                    foreach other $target_members {
+                        set distance [expr {abs([lindex $other 1] - [lindex $member 1]) + abs([lindex $other 2] - [lindex $member 2])}]
+                        set nearest [expr {min($nearest, $distance)}]
+                    }
+                }
+            }
+            if {$nearest > $clone_reach} {
+                dict set large $region $members
+                dict unset small $region
+            }
         }
     }
     if {[dict size $large] < 2} {

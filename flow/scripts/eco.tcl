@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
 source $::env(FLOW_DIR)/scripts/regions.tcl
 
 load_stage $::env(INPUT)
@@ -18,12 +19,9 @@ set stage $::env(ECO_NAME)
 # ================================================================== parasitics
 # The repair reads the extracted parasitics. A net that the repair
 # changes is estimated from its global route until it is extracted again.
+# Each corner reads the extraction as sign-off does (load.tcl).
 proc extract_and_read {spef} {
-    global platform_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    extract_corners $spef
 }
 
 proc timing_summary {file label} {
@@ -62,7 +60,7 @@ global_route -start_incremental
 # from the global route stop the repair here with GRT-0229 (an edge usage
 # of 65535 on a routed database).
 estimate_parasitics -placement
-read_spef $::env(BUILD)/${stage}_before.spef
+read_corners $::env(BUILD)/${stage}_before.spef
 
 # ================================================================== repair
 # The wrappers' hold cells are released, because buffering stops at a
@@ -72,6 +70,17 @@ read_spef $::env(BUILD)/${stage}_before.spef
 # shift paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# The func constraints take hold off the scan inputs, which the shift
+# mode times from the tester's edge. They get the shift mode's minimum
+# input delay here, so that hold repair reaches the first flop of each
+# chain (the shift mode's reference pin input delays cannot be read in
+# on top of the func ones).
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports {scan_in[7]}]
+
 set hold_cells {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -92,6 +101,7 @@ set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUF
 set violators $report_dir/${stage}_violators.txt
 report_check_types -max_slew -max_capacitance -violators -corner slow > $violators
 set detour_buffers 0
+set detour_resized 0
 set detour_pins {}
 foreach line [split [exec cat $violators] "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
@@ -101,14 +111,36 @@ foreach line [split [exec cat $violators] "\n"] {
     if {$iterm eq "NULL"} {
         set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
     }
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [dict exists $detour_pins $pin_name]} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
     }
-    dict set detour_pins $pin_name 1
+    # A slow input pin (an SRAM data pin at the end of a long wire) is
+    # mended at its net's driver.
+    if {![$iterm isOutputSignal]} {
+        set iterm [[$iterm getNet] getFirstOutput]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+    }
+    set driver_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $detour_pins $driver_name]} {
+        continue
+    }
+    dict set detour_pins $driver_name 1
     set inst [$iterm getInst]
     set net  [$iterm getNet]
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master] || [$net getSigType] ne "SIGNAL"} {
+    if {[[$inst getMaster] isBlock] || [$net getSigType] ne "SIGNAL" || [$inst isDoNotTouch]} {
+        continue
+    }
+    # The placement stage's fanout buffers are mostly the smallest size,
+    # which was enough on the Steiner estimate but not on the routed wire.
+    if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr detour_resized
+        continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -117,7 +149,7 @@ foreach line [split [exec cat $violators] "\n"] {
         -buffer_name eco_detour_$detour_buffers -net_name eco_detour_net_$detour_buffers
     incr detour_buffers
 }
-puts "eco: $detour_buffers strong buffers on long routed nets"
+puts "eco: $detour_buffers strong buffers on long routed nets, $detour_resized buffers made strong"
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
@@ -222,6 +254,7 @@ extract_and_read $::env(BUILD)/${stage}_after.spef
 timing_summary $summary "after"
 puts $summary [format "%-30s %10d" "cells added or resized" [llength $changed]]
 puts $summary [format "%-30s %10d" "strong buffers, long nets" $detour_buffers]
+puts $summary [format "%-30s %10d" "buffers made strong" $detour_resized]
 puts $summary [format "%-30s %10d" "nets on changed cells" $changed_nets]
 puts $summary [format "%-30s %10d" "hold cells resized" $hold_resized]
 close $summary

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -20,10 +21,9 @@ write_def $final.def
 write_verilog $final.v
 
 # ================================================================== extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final.spef
-read_spef $final.spef
+# The nominal SPEF is the one that sign-off and the views read; each
+# corner reads it with sign-off's capacitance scale (load.tcl).
+extract_corners $final.spef
 
 # ================================================================== timing
 proc timing_summary {file label} {
