@@ -428,11 +428,14 @@ section 3.
 ==================
 
 The block is built with the parameter values below. ``LANES`` was set from
-the first synthesis. Four lanes would come nearest the planned 31,000 cells,
-but a four-lane record (164 bits) leaves the fourth fit-latency macro
-without a bit to hold, so synthesis removes it and the block would no
-longer carry its 15 macros. Five lanes is the smallest count that uses every
-macro. The measured counts are in the run records.
+the first synthesis. Four lanes would give the smallest block, but a
+four-lane record (164 bits) leaves the fourth fit-latency macro without a
+bit to hold, so synthesis removes it and the block would no longer carry
+its 15 macros. Five lanes is the smallest count that uses every macro. At
+five lanes the synthesized netlist holds about 40,000 logic cells, measured
+as 40,224 cells without buffers and ties by the size check of the run 9
+sign-off (commit 5c69fb2). The other measured counts are in the run
+records.
 
 =============  ========
 Parameter      Value
