@@ -10,27 +10,29 @@ ztf_engine: Own Verification Checks
 1 Checks
 ========
 
-The ``signoff`` command judges function, logic, timing and layout. Four
-short scripts of the project cover what it does not measure: the scan
-chains are shifted at gate level, the RTL is simulated with four-state
-values after each reset, the clock tree is measured over every sink, and the
-outline, clock and ECO targets of the specification are read from the
-reports. Every script exits 0 only when all of its items pass. A missing
-input, a figure that cannot be read or a simulation that cannot be built
-counts as a failure.
+The ``signoff`` command judges function, logic, timing and layout. Short
+scripts of the project cover what it does not measure: the scan chains are
+shifted at gate level, the RTL is simulated with four-state values after
+each reset, the clock tree is measured over every sink, and the outline,
+clock and ECO targets of the specification are read from the reports. The
+mutants that survive the sign-off draw are proved equivalent by a script of
+their own (section 8). Every script exits 0 only when all of its items
+pass. A missing input, a figure that cannot be read or a simulation that
+cannot be built counts as a failure.
 
 The scripts, their make targets and their run times on this machine are
 listed below.
 
-======================  ==============  ===========================  ========
-Script                  Make target     Input                        Run time
-======================  ==============  ===========================  ========
-scripts/scan_shift.sh   scan-shift      placed database, chain list  2 min
-scripts/xcheck.sh       xcheck          RTL                          20 s
-scripts/reset_check.sh  resets          RTL                          70 s
-clock_report.tcl        clock-report    database with a clock tree   35 s
-check_targets.py        targets         sign-off and clock reports   1 s
-======================  ==============  ===========================  ========
+=======================  ==============  ===========================  ========
+Script                   Make target     Input                        Run time
+=======================  ==============  ===========================  ========
+scripts/scan_shift.sh    scan-shift      placed database, chain list  2 min
+scripts/xcheck.sh        xcheck          RTL                          20 s
+scripts/reset_check.sh   resets          RTL                          160 s
+clock_report.tcl         clock-report    database with a clock tree   35 s
+check_targets.py         targets         sign-off and clock reports   1 s
+scripts/mutant_proof.sh  none            RTL, mutant patches          5 min
+=======================  ==============  ===========================  ========
 
 2 Scan Shift
 ============
@@ -171,7 +173,10 @@ a few signals inside the design, because the hazards below do not show at
 the ports in a simulation without delays. ``clk`` runs at 7.519 ns and
 ``pclk`` at 20 ns with a phase of 3.217 ns. Every coefficient word is
 preloaded first and read back after every case, and every APB access has a
-watchdog of 250 ``pclk`` cycles.
+watchdog of 250 ``pclk`` cycles. An access that follows another at once
+starts its setup phase in the cycle after ``apb_pready``, with no idle
+cycle, so the interface must hold each new request until it has seen the
+previous acknowledge low.
 
 The cases and their checks are listed below.
 
@@ -185,8 +190,9 @@ Case  Stimulus                                    Checks
 2     ``presetn`` falls 0.4 to 22.6 ns after the  the held address, data and direction stay
       request of a coefficient write rises, at    unchanged from the rise of the request until
       four ``clk`` phases, with the bus moved to  the ``clk`` side copies them, the next access
-      the next access at once (28 runs)           is served with its own outcome, no other word
-                                                  changes
+      the next access at once, and is held low    and the two after it are served with their
+      for 27.3 ns or across exactly one ``pclk``  own outcome, no other word changes
+      edge (56 runs)
 3     ``rst_n`` falls 0.1 to 0.6 ns before one    ``engine_in_reset`` in the APB interface
       of three ``pclk`` edges while an APB read   changes only at a rising ``pclk`` edge, the
       is open (9 runs)                            read ends once, with ``apb_pslverr`` high
@@ -194,7 +200,7 @@ Case  Stimulus                                    Checks
 
 A monitor also flags ``apb_pready`` high outside an access. The script
 prints every miss and a line for each case, and ends with ``RESETS PASS``
-only when every case passed. It takes about 70 s.
+only when every case passed. It takes about 160 s.
 
 4.2 Failure on the earlier reset scheme
 ---------------------------------------
@@ -220,9 +226,53 @@ The outcome checks were each seen to fail on a changed copy of the RTL: an
 asynchronous reset on a coefficient macro's address register (case 1, a
 wrong word), the engine-reset branch removed from the interface's wait
 state (case 3, the read ended without ``apb_pslverr``), and the held
-address loaded during the APB reset (case 2, a wrong word). No change was
-found that makes the check of case 2 on a stale acknowledge fail, so that
-check has not been seen to fail.
+address loaded during the APB reset (case 2, a wrong word).
+
+The check of case 2 on a stale acknowledge failed only once the master
+started accesses back to back. ``tests/cases/resets_stale_acknowledge.patch``
+lets the interface raise a request without waiting to see the previous
+acknowledge low. With ``--patch`` on that file the script applies it to a
+copy of the design files, and the run gave the lines below and exit code 1.
+The read after access B and the ID read after it were each ended by the
+acknowledge of the access before, so they returned that access's data. With
+the earlier master, which left an idle cycle between accesses, the same
+copy passed case 2 in all its runs, because the acknowledge was low again
+before the next request rose.
+
+.. code-block:: text
+
+   RESETS MISS case 2 next_access at 918433.217 ns: ID read after access B at 000 returned b2000000 with PSLVERR 0, expected 5a540105 (case 2 run 0, phase 0.90 ns, full presetn 0.40 ns after the request)
+   RESETS MISS case 2 next_access at 1089393.217 ns: read after access B at 624 returned 00000000 with PSLVERR 0, expected b2000004 (case 2 run 4, phase 0.90 ns, full presetn 15.20 ns after the request)
+   RESETS case 0 preload and readback: 1 runs, FAIL, coef_words 9
+   RESETS case 2 APB reset during a coefficient write: 56 runs, FAIL, coef_words 504 next_access 32
+   RESETS FAIL
+
+An acknowledge of the abandoned access itself could not be produced. The
+copies tried are listed below. The runs marked as earlier were made with
+the earlier master, and with more values of the ``presetn`` delay given as
+parameters. That master does not change the first access after the APB
+reset, which is set up while the reset is still low.
+
+=============================================  ======================  ================================
+Copy                                           Runs of case 2          Result
+=============================================  ======================  ================================
+guard removed, acknowledge synchronizer and    56, this check          all four cases pass
+``ack_seen`` reset to 0, ``request_dropped``   216, earlier, delays    pass
+never set                                      up to 96.6 ns
+guard removed, acknowledge reset to 0          56, earlier             pass
+the same, with ``presetn`` taken into the      216, earlier, delays    held request fails in 16 runs,
+interface without its synchronizer             up to 96.6 ns           next access passes
+=============================================  ======================  ================================
+
+The margin is one of timing. After the request falls, the ``clk`` side
+drops ``apb_ack`` within three ``clk`` edges (22.6 ns), and it decides
+whether to answer an abandoned coefficient write from a sample of the
+request taken at most seven ``clk`` periods (52.6 ns) after the fall. The
+interface stays in reset until the second ``pclk`` edge after ``presetn``
+is seen low and needs two edges more to raise the next request, so that
+request rises at least 60 ns after the abandoned one fell. The guard, the
+acknowledge's reset value and ``request_dropped`` therefore stand behind
+this margin at the specified clock rates.
 
 5 Clock Report
 ==============
@@ -352,6 +402,9 @@ not as one ``make signoff``.
 8 Mutants
 =========
 
+8.1 Sign-off draw
+-----------------
+
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The first draw
 left six survivors. Three could be reached by a better test: a lost reset
@@ -367,28 +420,102 @@ reloaded in any state and not only at the start of an access. The
 specification then stated that the bus values are taken at that start,
 and the coefficient run changes them within eight accesses, which catches
 it. The draw passes again with 26 of 30 and 20 of 20 (run of commit
-e5fce32). The survivors that remain are listed below with the reason that
-no test of the ports reaches them.
+e5fce32).
 
-=========================================  ===============================================
-Mutant                                     Reason
-=========================================  ===============================================
-``ztf_lane_pass.sv:236``, last-beat test   the commit at the first beat of a two-beat
-stuck at 1                                 superlayer is overwritten at its last beat
-                                           before the track is loaded
-``ztf_readout_stream.sv:79``, read valid   the register is loaded every cycle from
-never reset                                registers that are reset, and the reset
-                                           synchronizer holds reset for at least two
-                                           edges
-``ztf_lane_matrix.sv:216``, previous       the same: loaded every cycle that the fill
-columns never reset                        runs, and read only at the second beat of a
-                                           superlayer
-``ztf_seg_rx.sv:72``, beat index never     the same: loaded at every frame, and read
-reset                                      only with ``beat_valid``
-=========================================  ===============================================
+Four survivors remain. None of them can be reached from the ports, and
+each is proved equivalent to its RTL by the script of section 8.2. The
+sign-off command still counts them as survivors, because its own proof
+gives up on the whole design. Run again with the proofs in place, the draw
+gave the same four survivors and passed with 26 of 30 and 20 of 20.
 
-These four were not proved equivalent by the command, which gave up on the
-whole design, so they stay counted as survivors.
+8.2 Equivalence proofs
+----------------------
+
+``scripts/mutant_proof.sh`` takes one or more patches from ``tests/cases``,
+each of which changes one design file in the way that the sign-off command
+mutated it. The patched copy is renamed (``ztf_seg_rx`` becomes
+``ztf_seg_rx_mutant``) and read into Yosys with the RTL and the harness
+``tests/mutants/ztf_mutant_proof.sv``. The harness of each module places
+the original and the mutant side by side on the same inputs and raises
+``differ`` when any output differs in any cycle, valid or not. Its
+surroundings are listed below.
+
+======================  ======================================  ====================================
+Module                  Shared logic in front                   Free inputs
+======================  ======================================  ====================================
+``ztf_seg_rx``          reset synchronizer                      ``seg_data``, ``seg_frame``
+``ztf_lane_matrix``     reset synchronizer (lane 2)             beat valid, index and data
+``ztf_lane_pass``       reset synchronizer, ``ztf_seg_store``   beats into the store, seed and
+                        with its macros cut out                 peak, the macros' read data
+``ztf_readout_stream``  reset synchronizer (five lanes, 97      copy done and busy, capture data,
+                        record words)                           ``rd_ready``
+======================  ======================================  ====================================
+
+The engine reset reaches the logic through ``ztf_reset_sync`` with
+``test_mode`` and ``scan_en`` at 0. Once the pin is sampled low it is held
+low for ``--reset-edges`` samples in all (default 2). The specification
+asks for at least 60 ns, which is eight ``clk`` periods, so the proof
+covers every legal reset and many shorter ones. The pin is otherwise free,
+so resets fall at any point of the traffic.
+
+The harness also carries the functions of the kit's clock gate and delay
+cell. Before the proof the latch clock gates are turned into clock enables
+(``formalff -declockgate``), and the asynchronous resets are taken per
+cycle (``async2sync``). The second step is exact because the synchronizer
+changes the engine reset only just after a ``clk`` edge. Every register
+starts at zero, as in the sign-off command's own proofs. ABC then searches
+the first 60 cycles for a difference (``bmc3``, 20 s) and, if it finds
+none, proves the miter with ``dprove``. The script exits with 0 only when
+every patch is proved equivalent. A difference, a time-out or an undecided
+result is a failure. The four proofs take about 4 min.
+
+8.3 Results
+-----------
+
+The four survivors were proved equivalent with two reset edges. The table
+below gives each patch, the reason that it cannot be seen and the run time
+on this machine.
+
+================================================  ==========================================  ========
+Patch and mutant                                  Why the outputs never differ                Run time
+================================================  ==========================================  ========
+``mutant_lane_pass_last_beat``                    a pass from the store always runs beats 0   145 s
+(``ztf_lane_pass.sv:236``, last-beat test stuck   to 17 without a gap, so the commit at the
+at 1)                                             first beat of a two-beat superlayer is
+                                                  overwritten at its last beat before the
+                                                  track is loaded
+``mutant_readout_stream_read_valid``              the register shifts in ``issue``, which is  23 s
+(``ztf_readout_stream.sv:79``, read valid never   low in reset, so two edges in reset clear
+reset)                                            both stages
+``mutant_lane_matrix_previous_columns``           the fill clock gate is open in reset and    30 s
+(``ztf_lane_matrix.sv:216``, previous columns     the mark registers are clear, so the first
+never reset)                                      edge in reset loads zero
+``mutant_seg_rx_stage_index``                     the register is loaded at every edge from   21 s
+(``ztf_seg_rx.sv:72``, beat index never reset)    ``frame_age``, which resets to 24, so the
+                                                  first edge in reset loads zero
+================================================  ==========================================  ========
+
+The read-valid mutant depends on the minimum reset width. With
+``--reset-edges 1`` its proof fails (frame 8), because a reset that spans
+one ``clk`` edge moves the first stage's value into the second, and a word
+that no read requested then enters the stream. The lane-matrix and beat-index
+mutants were also proved with one edge.
+
+8.4 Failure on a changed design
+-------------------------------
+
+Two patches that are not equivalent are kept as failing inputs:
+``mutant_seg_rx_event_count`` (the event counter never reset) and
+``mutant_lane_pass_early_load`` (the track loaded at pass beat 16 instead
+of 17). The second shows that the harness of the lane pass does drive
+whole passes through the segment store. Both runs failed with exit
+code 1, as below.
+
+.. code-block:: text
+
+   PROOF mutant_seg_rx_event_count: FAIL, not equivalent, the outputs differ in frame 4 (1 s)
+   PROOF mutant_lane_pass_early_load: FAIL, not equivalent, the outputs differ in frame 35 (3 s)
+   PROOF FAIL: 2 of 2
 
 9 Floorplan Check
 =================

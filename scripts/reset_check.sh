@@ -6,7 +6,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-[ $# -eq 0 ] || { echo "usage: scripts/reset_check.sh"; exit 2; }
+usage() {
+  echo "usage: scripts/reset_check.sh [--patch FILE]..."
+  exit 2
+}
+
+patches=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --patch) patches+=("${2:-}"); shift 2 ;;
+    *)       usage ;;
+  esac
+done
 
 out=${RESETS_DIR:-build/checks/resets}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -19,6 +30,26 @@ if [ -z "$design" ]; then
   echo "resets: no design files in design.json"
   echo "RESETS FAIL"
   exit 1
+fi
+
+# A patch given with --patch is applied to copies of the design files, which
+# then take their place.
+if [ ${#patches[@]} -gt 0 ]; then
+  rm -rf "$out/source"
+  mkdir -p "$out/source"
+  for file in $design; do
+    mkdir -p "$out/source/$(dirname "$file")"
+    cp "$file" "$out/source/$file"
+  done
+  for patch in "${patches[@]}"; do
+    if ! patch -s -p1 -d "$out/source" < "$patch" > "$out/patch.log" 2>&1; then
+      echo "resets: $patch does not apply to the design files (see $out/patch.log)"
+      echo "RESETS FAIL"
+      exit 1
+    fi
+    echo "resets: design patched with $patch"
+  done
+  design=$(for file in $design; do printf '%s ' "$out/source/$file"; done)
 fi
 
 models=(-DFUNCTIONAL

@@ -46,6 +46,7 @@ module ztf_resets_tb;
   parameter real PRESET_DELAY_STEP  = 3.7;
   parameter int  PRESET_DELAY_COUNT = 7;
   parameter real PRESET_WIDTH       = 27.3;
+  parameter real PRESET_RELEASE     = 1.0;
 
   // ------------------------------------------- case 3: engine reset, read
   parameter real READ_OFFSET_FIRST = 0.1;
@@ -269,7 +270,8 @@ module ztf_resets_tb;
   end
 
   // ==================================================================== APB
-  bit hung = 1'b0;
+  bit  hung = 1'b0;
+  real access_end_time = -1.0;
 
   task automatic drive_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
     apb_psel    = 1'b1;
@@ -302,11 +304,16 @@ module ztf_resets_tb;
     @(negedge pclk);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
+    access_end_time = $realtime;
   endtask
 
+  // An access that follows another at once starts its setup phase in the
+  // cycle after PREADY, with no idle cycle, so the interface must hold the
+  // new request until it has seen the old acknowledge low.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output logic error);
-    @(negedge pclk);
+    if ($realtime != access_end_time)
+      @(negedge pclk);
     drive_setup(write, address, data);
     @(negedge pclk);
     apb_penable = 1'b1;
@@ -528,7 +535,9 @@ module ztf_resets_tb;
     miss(CHECK_BENCH, $sformatf("no pclk edge within 0.1 ns of phase %.2f ns", phase));
   endtask
 
-  task automatic run_apb_reset(input real phase, input real delay, input int run);
+  // A short APB reset spans exactly one rising pclk edge, so the interface
+  // leaves reset as early as the synchronizer allows.
+  task automatic run_apb_reset(input real phase, input real delay, input bit short_reset, input int run);
     logic [31:0] value_a;
     logic [31:0] value_b;
     logic [31:0] rdata;
@@ -536,7 +545,8 @@ module ztf_resets_tb;
     bit          risen;
     value_a = 32'hA2000000 | 32'(run);
     value_b = 32'hB2000000 | 32'(run);
-    run_label = $sformatf("case 2 run %0d, phase %.2f ns, presetn %.2f ns after the request", run, phase, delay);
+    run_label = $sformatf("case 2 run %0d, phase %.2f ns, %0s presetn %.2f ns after the request",
+                          run, phase, short_reset ? "one-edge" : "full", delay);
 
     // access A
     wait_for_phase(phase);
@@ -567,7 +577,12 @@ module ztf_resets_tb;
     drive_setup(1'b1, coef_address(NEXT_WORD), value_b);
     fork
       begin
-        #(PRESET_WIDTH);
+        if (short_reset) begin
+          @(posedge pclk);
+          #(PRESET_RELEASE);
+        end else begin
+          #(PRESET_WIDTH);
+        end
         presetn = 1'b1;
       end
       begin
@@ -600,12 +615,13 @@ module ztf_resets_tb;
     int run;
     start_case(2);
     run = 0;
-    for (int phase = 0; phase < PRESET_PHASE_COUNT && !hung; phase++)
-      for (int step = 0; step < PRESET_DELAY_COUNT && !hung; step++) begin
-        run_apb_reset(PRESET_PHASE_FIRST + phase * PRESET_PHASE_STEP,
-                      PRESET_DELAY_FIRST + step * PRESET_DELAY_STEP, run);
-        run++;
-      end
+    for (int form = 0; form < 2 && !hung; form++)
+      for (int phase = 0; phase < PRESET_PHASE_COUNT && !hung; phase++)
+        for (int step = 0; step < PRESET_DELAY_COUNT && !hung; step++) begin
+          run_apb_reset(PRESET_PHASE_FIRST + phase * PRESET_PHASE_STEP,
+                        PRESET_DELAY_FIRST + step * PRESET_DELAY_STEP, form == 1, run);
+          run++;
+        end
     end_case("APB reset during a coefficient write", run);
   endtask
 
