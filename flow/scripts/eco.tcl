@@ -151,6 +151,13 @@ foreach line [split [exec cat $violators] "\n"] {
 }
 puts "eco: $detour_buffers strong buffers on long routed nets, $detour_resized buffers made strong"
 
+# Sizing comes first, while every net but the new buffers' still reads
+# its extracted wire. Buffers planned on the Steiner estimate, which knows
+# nothing of the detours round the SRAMs, then come no weaker than
+# sg13g2_buf_4: a buf_1 from this repair drove 303 fF of routed wire.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+    -skip_buffering -repair_tns 100
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
     -repair_tns 100 -max_buffer_percent $percent
