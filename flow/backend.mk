@@ -134,5 +134,22 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(BUILD)/klayout.lyt
 	    -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/logs/gds.log
 
-eco-revision: $(ECO_FINAL).gds
+# Cells added and moved count against 4% of the frozen database's
+# standard cells, as a running total over the rounds.
+ECO_ROUNDS = round1
+
+$(ECO_BUILD)/%.cells: $(ECO_BUILD)/%.odb flow/scripts/cell_list.tcl
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/cell_list.tcl >/dev/null
+
+$(ECO_BUILD)/frozen.cells: $(FINAL).odb flow/scripts/cell_list.tcl
+	mkdir -p $(ECO_BUILD)
+	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/cell_list.tcl >/dev/null
+
+$(ECO_BUILD)/reports/eco_count.txt: $(ECO_BUILD)/frozen.cells $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round).cells) flow/scripts/eco_count.py
+	python3 flow/scripts/eco_count.py --frozen $(ECO_BUILD)/frozen.cells \
+	    --rounds $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round).cells) --names $(ECO_ROUNDS) >$@.new
+	mv $@.new $@
+
+eco-revision: $(ECO_FINAL).gds $(ECO_BUILD)/reports/eco_count.txt
+	cat $(ECO_BUILD)/reports/eco_count.txt
 
