@@ -46,7 +46,7 @@ $(STAMPS)/synth.hash: FORCE
 
 $(NETLIST): $(STAMPS)/synth.hash
 	rm -f $@
-	$(ORFS) clean_synth
+	if [ -d $(ORFS_OUT) ]; then $(ORFS) clean_synth; fi
 	$(ORFS) synth
 	cp $(ORFS_OUT)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/ihp-sg13g2/ztf_engine/base/synth_stat.txt $(REPORT_DIR)/synth_stat.txt
@@ -120,7 +120,7 @@ ECO_REPORT     ?=
 CLOCK_DB       ?= $(BUILD)/6_final.odb
 CLOCK_SPEF     ?=
 
-.PHONY: scan-shift xcheck resets clock-report targets
+.PHONY: scan-shift xcheck resets clock-report targets current mutant-proof
 
 SCAN_DB ?= $(BUILD)/placed.odb
 
@@ -137,12 +137,22 @@ clock-report:
 	mkdir -p $(REPORT_DIR)
 	DATABASE=$(CLOCK_DB) SPEF=$(CLOCK_SPEF) OUT=$(REPORT_DIR)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
 
+# The current check reads the grid currents of a sign-off run's IR check.
+current:
+	DATABASE=$(CLOCK_DB) IR=$(dir $(SIGNOFF_REPORT))ir $(OPENROAD) scripts/check_current.tcl
+
+MUTANT_PATCHES = $(filter-out %event_count.patch %early_load.patch,$(wildcard tests/cases/mutant_*.patch))
+
+mutant-proof:
+	timeout $(TIMEOUT) scripts/mutant_proof.sh $(MUTANT_PATCHES)
+
 targets:
 	python3 scripts/check_targets.py --report $(SIGNOFF_REPORT) --clock $(REPORT_DIR)/clock_report.txt \
 	    $(if $(ECO_REPORT),--eco $(ECO_REPORT))
 
 # ================================================================== back end
 include flow/backend.mk
+include flow/views.mk
 
 # ================================================================== sign-off
 # The whole sign-off: every stage to GDS, the sign-off command and the
@@ -153,33 +163,42 @@ ECO_SIGNOFF_OUT ?= build/signoff/ztf_engine_eco
 .PHONY: signoff
 
 signoff: $(FINAL).gds $(ECO_FINAL).gds
-	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory views; echo $$? >$(BUILD)/signoff.status
+	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >>$(BUILD)/signoff.status
 	-timeout $(TIMEOUT) signoff run signoff/ztf_engine_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT); echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory xcheck; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory resets; echo $$? >>$(BUILD)/signoff.status
-	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL).spef; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL)_slow.spef; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory current SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory mutant-proof; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json ECO_REPORT=$(ECO_SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	test "$$(sort -u $(BUILD)/signoff.status)" = 0
 
 # ================================================================== integration
-# CI runs the function checks and the flow up to placement side by side,
-# four threads each, so that it stays near 20 minutes.
+# CI runs the function checks beside the flow through placement, four
+# threads each. Two make jobs hold it to eight threads, because the
+# floorplan check and the early sign-off then share the flow's job until
+# the function checks end. Every check runs even when an earlier one
+# fails, and the run fails at the end.
 CI_OUT ?= build/ci
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-flow ci-early
 
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target ci-function ci-flow
 
 ci-function:
-	timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml --only lock,design,bench,coverage,mutants \
-	    -j $(THREADS) --out $(CI_OUT)/function
-	timeout $(TIMEOUT) bash scripts/sim_lanes.sh
-	timeout $(TIMEOUT) bash scripts/xcheck.sh
-	timeout $(TIMEOUT) bash scripts/reset_check.sh
+	mkdir -p $(CI_OUT)
+	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out $(CI_OUT)/function; echo $$? >$(CI_OUT)/function.status
+	-timeout $(TIMEOUT) bash scripts/sim_lanes.sh; echo $$? >>$(CI_OUT)/function.status
+	-timeout $(TIMEOUT) bash scripts/xcheck.sh; echo $$? >>$(CI_OUT)/function.status
+	-timeout $(TIMEOUT) bash scripts/reset_check.sh; echo $$? >>$(CI_OUT)/function.status
+	test "$$(sort -u $(CI_OUT)/function.status)" = 0
 
-ci-flow: $(BUILD)/placed.odb
-	$(MAKE) --no-print-directory check
+ci-flow: check ci-early
+
+ci-early: $(BUILD)/placed.odb
 	timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --early $(BUILD)/placed.odb \
 	    --out $(CI_OUT)/early

@@ -540,3 +540,83 @@ code 1.
    FAIL  east column: channel of -13.2 um under u_fitter.u_cf1.u_macro
    FAIL  pins on their edges {seg_data[0] (north, wanted west)}
    check_floorplan: 5 misses
+
+10 Continuous Integration
+=========================
+
+10.1 Steps
+----------
+
+``.ci/run`` is the entry point of CI. It fails at once when a tool is
+missing from ``PATH``, or when ``FLOW_HOME`` or ``PDK_ROOT`` is not set. It
+then runs ``make ci`` and prints its exit code and run time. Nothing is
+kept from one run to the next. ``make ci`` runs the two halves listed
+below side by side as two make jobs, four threads each.
+
+========  ===============================================================
+Half      Steps, in order
+========  ===============================================================
+function  ``signoff run --only lock,design,bench,coverage,mutants``,
+          ``scripts/sim_lanes.sh``, ``scripts/xcheck.sh``,
+          ``scripts/reset_check.sh``
+flow      synthesis, floorplan, scan, power grid and placement, then
+          ``make check`` and ``signoff run --early`` on the placed
+          database
+========  ===============================================================
+
+Every step of the function half runs even when an earlier one failed, and
+the half fails when any of them did. The floorplan check and the early
+sign-off take turns in the flow's job while the function half still runs,
+and run side by side once it has ended, so CI never uses more than eight
+threads. CI fails when any step fails.
+
+10.2 Run Time
+-------------
+
+Each step of the earlier CI targets was timed separately in a clean clone
+of commit 443c108 with an empty home folder, with the two halves side by
+side as in CI, on this machine of 15 cores while other runs were on it.
+The times and the load average at the start and end of each step are given
+below.
+
+==============================  ========  ===========
+Step                            Time      Load
+==============================  ========  ===========
+function sign-off (``-j 4``)    392 s     16.0, 22.0
+``sim_lanes.sh``                164 s     22.0, 21.5
+``xcheck.sh``                   7 s       21.5, 21.3
+``reset_check.sh``              111 s     21.3, 23.1
+function half                   674 s
+synthesis                       185 s     16.0, 24.8
+floorplan, scan, power grid     14 s      24.8, 24.1
+placement                       1,650 s   24.1, 14.1
+``make check``                  6 s       14.1, 14.1
+early sign-off (``-j 4``)       60 s      14.1, 14.9
+flow half                       1,914 s
+==============================  ========  ===========
+
+Within the function sign-off, the mutants took 391 s, and the bench and
+coverage runs (96 s and 107 s) ran beside them. The flow half is the
+longer one by about 21 minutes, and placement is 86% of it. Its first
+global placement took 8.8 minutes, the second 9.0 minutes, and scan
+stitching, reset trees, repair and legalisation 9.7 minutes. Placement
+used 1.3 cores on average with four threads, and more than one only in
+the spreading iterations of global placement. More threads for the flow
+would therefore gain little, and OpenROAD's global placement can also
+give another result on another thread count.
+
+The present CI targets were then timed as a whole by ``.ci/run`` in a
+fresh clean clone of commit 82244bd with an empty home folder. That commit
+has the RTL, flow and testbench of 443c108 and a changed reset hazard
+check. CI passed in 32 minutes 4 seconds (1,924 s). The load average was
+10.4 at the start, and 10.6 to 20.5 (mean 15.5) in samples taken every
+minute. The function half ended after 12.9 minutes. Synthesis took 211 s,
+placement 1,638 s, and the floorplan check and the early sign-off together
+64 s. Synthesis began 16 s after the start instead of 41 s. An empty build
+now skips the clean step of OpenROAD-flow-scripts, which took 8 s alone,
+and the floorplan check (6 s) runs beside the early sign-off. These gains
+are smaller than the spread that the load causes.
+
+CI can come near 20 minutes only when placement itself is shorter,
+because synthesis and placement alone take about 30 minutes at this load.
+No check was moved out of CI.

@@ -110,9 +110,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation, the four-state run and the reset hazard check,
 and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. It took
-28 minutes in a clean clone with an empty HOME on this machine at commit
-f3c38f7; placement has since gained a second global placement, and CI has
-not been timed again. `make place` builds up to placement, `make gds` the
+32 minutes in a clean clone with an empty HOME on this machine at commit
+82244bd with the present CI targets, at a load average of 10 to 20 on 15
+cores, and placement alone takes 27 of them (`doc/verification.rst`,
+section 10). `make place` builds up to placement, `make gds` the
 routed database and GDS, `make eco-revision` the 138 MHz revision from
 the 133 MHz final database, and `make signoff` both revisions with the
 sign-off command on each and the own checks (`doc/verification.rst`);
