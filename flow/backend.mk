@@ -11,7 +11,7 @@ BACKEND_RUN      = THREADS=$(BACKEND_THREADS) BUILD=$(BUILD)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 FINAL        = $(BUILD)/6_final
 
-.PHONY: cts grt route eco final gds eco-revision
+.PHONY: cts grt route eco eco2 final gds eco-revision
 
 # ================================================================== clock tree
 CTS_INPUTS = $(BUILD)/placed.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/regions.tcl flow/scripts/reset_tree.tcl $(SDC_FILE)
@@ -61,15 +61,28 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 
 eco: $(BUILD)/eco.odb
 
-# ================================================================== final views
-FINAL_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
+# A second round on the first one's routed and extracted result, with
+# sizing and strong buffers only.
+ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
-$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
+$(STAMPS)/eco2.hash: $(BUILD)/eco.odb FORCE
+	@$(call hash_inputs,$(ECO2_INPUTS),eco2,THREADS=$(BACKEND_THREADS))
+
+$(BUILD)/eco2.odb: $(STAMPS)/eco2.hash
+	rm -f $@
+	$(BACKEND_RUN) ECO_NAME=eco2 ECO_SIZING_ONLY=1 INPUT=$(BUILD)/eco.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco2.log
+
+eco2: $(BUILD)/eco2.odb
+
+# ================================================================== final views
+FINAL_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
+
+$(STAMPS)/final.hash: $(BUILD)/eco2.odb FORCE
 	@$(call hash_inputs,$(FINAL_INPUTS),final,THREADS=$(BACKEND_THREADS))
 
 $(FINAL).odb: $(STAMPS)/final.hash
 	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef
-	$(BACKEND_RUN) INPUT=$(BUILD)/eco.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
+	$(BACKEND_RUN) INPUT=$(BUILD)/eco2.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 $(FINAL).def: $(FINAL).odb
 

@@ -100,6 +100,7 @@ set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUF
 # buffer beside it first.
 set violators $report_dir/${stage}_violators.txt
 report_check_types -max_slew -max_capacitance -violators -corner slow > $violators
+set detour_prefix [expr {$stage eq "eco" ? "eco_detour" : "${stage}_detour"}]
 set detour_buffers 0
 set detour_resized 0
 set detour_pins {}
@@ -146,7 +147,7 @@ foreach line [split [exec cat $violators] "\n"] {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
         -location [list [regions_micron $x] [regions_micron $y]] \
-        -buffer_name eco_detour_$detour_buffers -net_name eco_detour_net_$detour_buffers
+        -buffer_name ${detour_prefix}_$detour_buffers -net_name ${detour_prefix}_net_$detour_buffers
     incr detour_buffers
 }
 puts "eco: $detour_buffers strong buffers on long routed nets, $detour_resized buffers made strong"
@@ -157,10 +158,20 @@ puts "eco: $detour_buffers strong buffers on long routed nets, $detour_resized b
 # sg13g2_buf_4: a buf_1 from this repair drove 303 fF of routed wire.
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
     -skip_buffering -repair_tns 100
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
-    -repair_tns 100 -max_buffer_percent $percent
+# The delay cells are buffers to the resizer too, and it took them for
+# fanout buffers once the weak buffers were barred (2.4 ns each), so they
+# are barred until the hold repair.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $weak_buffers
+
+# A second round on the routed result of the first only sizes and adds
+# strong buffers, which need no estimate of the new wire.
+if {![info exists ::env(ECO_SIZING_ONLY)] || !$::env(ECO_SIZING_ONLY)} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+        -repair_tns 100 -max_buffer_percent $percent
+}
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $percent
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
