@@ -99,12 +99,31 @@ set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUF
 # the slew or capacitance limit on the extracted wire gets a strong
 # buffer beside it first.
 set violators $report_dir/${stage}_violators.txt
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+
+# In the second round every wire is the routed one, so any net slower
+# than 0.75 ns at the slow corner gets the strong buffer too. A nand2_2
+# on 388 fF (1.9 ns) set the worst path after the first round, within
+# the cell's own limits and with no larger size to take.
 report_check_types -max_slew -max_capacitance -violators -corner slow > $violators
+set slow_pins {}
+if {$sizing_only} {
+    set_max_transition 0.75 [current_design]
+    report_check_types -max_slew -violators -corner slow > $report_dir/${stage}_slow_pins.txt
+    foreach line [split [exec cat $report_dir/${stage}_slow_pins.txt] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]
+            && [get_property [sta::find_pin $pin_name] slack_max] < 0.3} {
+            lappend slow_pins $line
+        }
+    }
+    set_max_transition 100.0 [current_design]
+}
 set detour_prefix [expr {$stage eq "eco" ? "eco_detour" : "${stage}_detour"}]
 set detour_buffers 0
 set detour_resized 0
 set detour_pins {}
-foreach line [split [exec cat $violators] "\n"] {
+# Below the kit's limits only a pin near a setup miss is mended.
+foreach line [concat [split [exec cat $violators] "\n"] $slow_pins] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         continue
     }
@@ -166,7 +185,7 @@ set_dont_use $weak_buffers
 
 # A second round on the routed result of the first only sizes and adds
 # strong buffers, which need no estimate of the new wire.
-if {![info exists ::env(ECO_SIZING_ONLY)] || !$::env(ECO_SIZING_ONLY)} {
+if {!$sizing_only} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
         -repair_tns 100 -max_buffer_percent $percent
