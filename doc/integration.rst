@@ -189,17 +189,17 @@ The measured figures are given in the following table (slow corner, the
 project's clock report on the flow's own extraction). Run 9's tree missed
 both limits because of one late gated branch in the capture channel.
 Trial G, run 9's flow with the stream pins moved, meets the insertion
-limit and misses the skew limit. No ECO round has yet run to completion,
-so the 138 MHz revision has no figures of its own. The final run's
-figures are to be entered where marked.
+limit and misses the skew limit. Run 11, the latest, was read at the slow
+corner with sign-off's capacitance scale. The 138 MHz revision's ECO round
+keeps the tree, so its figures are not given separately; they were not
+measured on its database.
 
 ===========  =======  ==================  ==================  =================
 Revision     Run      Insertion (ns)      Skew (ns)           Earliest SRAM pin
 ===========  =======  ==================  ==================  =================
 133 MHz      9        3.741               1.770               0.320 ns early
 133 MHz      trial G  2.869               0.695               0.277 ns early
-133 MHz      final    *to be entered*     *to be entered*     *to be entered*
-138 MHz      final    *to be entered*     *to be entered*     *to be entered*
+133 MHz      11       2.784               0.649               0.337 ns early
 ===========  =======  ==================  ==================  =================
 
 The ``pclk`` tree of trial G reaches its 93 registers in 0.544 to
@@ -236,8 +236,8 @@ The slack left inside the block against these budgets is given in the
 following table: setup at the slow corner, hold at the fast corner, worst
 port of each group. The figures are those of the trial G database with
 the flow's own extraction and sign-off's capacitance scale, as the
-read-back step reports them. The final run's figures are to be entered in
-their place.
+read-back step reports them. They were not measured again on run 11,
+whose repair rounds changed cells near some ports.
 
 ==============================  ===============  ===============
 Ports                           Setup (ns)       Hold (ns)

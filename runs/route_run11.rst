@@ -3,9 +3,9 @@
 .. Runs 10 and 11: sign-off parasitics in the flow, setup closed
 .. ===========================================================================
 
-=============================================
+=================================================
 Run Record: Timing Agreement and Closure (Run 11)
-=============================================
+=================================================
 
 1 Run 10
 ========
@@ -126,14 +126,75 @@ worse than run 10's (-0.299 ns), on one capture-copy net of 287 fF that
 the later repair mended. The first round added or resized 328 cells and
 the second 93.
 
-The whole sign-off run of run 11 and the own checks are in section 5.
+The whole sign-off run of run 11 and the own checks are in section 5. The
+layout picture is ``runs/layout_routed_run11.png``.
 
 5 Sign-off of Run 11
 ====================
 
-SIGNOFF_RESULT
+The whole ``signoff run`` of run 11 (six jobs, 63 minutes, DRC the
+longest) ended with the lines below.
 
-6 Not Done
+.. code-block:: text
+
+   PASS  drc      3 of 3 items passed, 3788 s   (862 KLayout rules)
+   PASS  lvs      14 of 14 items passed
+   OPEN  electrical  slew/func/slow: 3 pins over; worst _81879_/A 2.564 ns (at most 2.507)
+                 capacitance/func/slow: 3 pins over; worst u_readout.mask_captured[47]$_DFF_PN0_/Q
+                 318.2 fF (at most 300)
+                 port_buffers: 132 ports meet logic with no buffer or pad between
+   figures: power_mw=49.053 period_ns=7.519 setup_slack_ns=0.015191 hold_slack_ns=0.022136
+   SIGNOFF FAIL ztf_engine (not signed off): 26 passed; failed: slack, clocks;
+                 open: electrical, record
+
+Every slack item and every clock item passed (clock pin slew 138.56 ps
+against 150 ps at the typical corner, against 331.8 ps in run 10). The
+slack and clocks checks are reported failed because the pending list
+read at the start of the run still held their rows, with nothing left
+to cover; the rows were removed afterwards. The sign-off setup slack
+(+0.015191 ns) and hold slack (+0.022136 ns) equal the flow's. The
+``port_buffers`` item failed in runs 9 and 10 as well, under the older
+electrical row: the flow inserts no buffer at the ports.
+
+The own checks on run 11 gave the results below.
+
+======================  ===========================================================
+Check                   Result
+======================  ===========================================================
+Scan shift, final       pass (103 s)
+Four-state run          pass
+Reset hazard check      pass (232 s)
+Clock report            insertion 2.784 ns pass, skew 0.649 ns and SRAMs early
+                        0.337 ns missed (limits 0.6 and 0.3 ns; slow corner at
+                        sign-off's scale)
+Target check            not run on run 11; utilization 59% routed, missed
+======================  ===========================================================
+
+6 ECO Revision, Round 1
+=======================
+
+``make eco-revision`` ran one round of the repair stage (eco.tcl at
+7.246 ns, at most 1% buffers, sign-off's corner parasitics) on run 11's
+final database, then the final stage and the GDS. The round is recorded
+in the following table (slow corner for setup; cells counted by
+``flow/scripts/eco_count.py`` against the 54,504 standard cells of the
+frozen database, fill, decap and antenna diodes left out).
+
+=======  ==============  =============  ==========  ==========  =====  =======  =====  ===========
+Round    Setup WNS (ns)  Setup TNS      Hold, fast  Hold, slow  Added  Resized  Moved  Total, %
+=======  ==============  =============  ==========  ==========  =====  =======  =====  ===========
+before   -0.258          -5.73          +0.023      +0.077      \-     \-       \-     \-
+round1   -0.150          -2.10          +0.013      +0.072      39     65       30     69, 0.13%
+=======  ==============  =============  ==========  ==========  =====  =======  =====  ===========
+
+One round does not close 7.246 ns. The round re-routes every signal net
+from the global routes (the router cannot take up its own wires at the
+SRAM pins, run 9's record), not only the changed ones. A partial sign-off of the revision (``--only frozen,slack,equiv``)
+passed the frozen table and equivalence and failed slack at -0.14994 ns
+(``u_fitter.stage_valid[3]`` to ``u_fitter.s3_sum[6]``, 30 endpoints),
+as the flow gave. A second round was not run.
+
+7 Not Done
 ==========
 
 - The flow's ``make gds`` of commit 8b0896c has not been run from a clean

@@ -24,6 +24,9 @@ Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um
 8     3a618e1  route, GDS  -2.792  -119.3  -0.098  0         0          2,200,403   route_run8.rst
 9     5c69fb2  route, GDS  -1.096  -13.09  +0.028  0         45,671     2,200,167   route_run9.rst
 9b    070fde1  route, GDS  -1.096  -13.09  +0.028  0         \-         2,200,167   route_run9.rst
+10    f59ba0d  route, GDS  -0.831  -9.16   +0.005  0         0          2,202,840   route_run11.rst
+10e   443c108  repair      -0.663  -2.37   +0.013  \-        \-         \-          route_run11.rst
+11    8b0896c  route, GDS  +0.015  0       +0.022  0         0          2,206,236   route_run11.rst
 ====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -50,3 +53,11 @@ with the final views and GDS and the sign-off checks named in its
 record. Trials A to G on the way to run 9 (global route and earlier)
 are given in the record of run 9.
 
+
+Run 10 is the committed flow of commit f59ba0d from synthesis to GDS (trial
+G of run 9's record) with the whole sign-off run; its figures are the
+sign-off command's. Run 10e is its repair stage run again with sign-off's
+corner parasitics, and its figures are the flow's, which equal sign-off's
+within 1 ps. Run 11 takes run 10's placement and runs the tree stage and
+every later stage of commit 8b0896c, with the whole sign-off run; its
+figures are the sign-off command's, which equal the flow's final stage.
