@@ -167,7 +167,8 @@ Reset hazard check      pass (232 s)
 Clock report            insertion 2.784 ns pass, skew 0.649 ns and SRAMs early
                         0.337 ns missed (limits 0.6 and 0.3 ns; slow corner at
                         sign-off's scale)
-Target check            not run on run 11; utilization 59% routed, missed
+Target check            utilization 58.6% missed (53 +- 3%), aspect 1.493 pass,
+                        clock skew and SRAM lead missed as above
 ======================  ===========================================================
 
 6 ECO Revision, Round 1

@@ -32,7 +32,7 @@ machine, not as one `make signoff` from a clean checkout.
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | 8b0896c, run 11 sign-off (mutants); 7e17fe2 |
 | Reset hazard check (own) | pass | pass | 8b0896c, `make resets` |
 | Scan shift on the final netlist, four-state run (own) | pass | pass, pass | 8b0896c, run 11 |
-| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan, 59% routed (missed, `runs/area_run10.rst`); 1.49 | 8b0896c, run 11 |
+| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan, 58.6% routed (missed, `runs/area_run10.rst`); 1.49 | 8b0896c, run 11 (`make targets`) |
 | Die area | at most 3,885,200 um2 | 3,885,146 um2 | 8b0896c, run 11 sign-off (goals) |
 | Routed setup WNS, slow corner, 7.519 ns | 0 | +0.015 ns (flow, equal to sign-off within 1 ps on run 10e); sign-off: +0.015 ns | 8b0896c, run 11 |
 | Hold WNS, func and shift, every corner | 0 | met, +0.022 ns worst | 8b0896c, run 11 sign-off |
