@@ -50,7 +50,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.hash
 route: $(BUILD)/routed.odb
 
 # ================================================================== timing repair on the routed database
-ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco.hash: $(BUILD)/routed.odb FORCE
 	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS))
@@ -63,7 +63,7 @@ eco: $(BUILD)/eco.odb
 
 # A second round on the first one's routed and extracted result, with
 # sizing and strong buffers only.
-ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco2.hash: $(BUILD)/eco.odb FORCE
 	@$(call hash_inputs,$(ECO2_INPUTS),eco2,THREADS=$(BACKEND_THREADS))
@@ -125,7 +125,7 @@ ECO_PERIOD = 7.246
 ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
              ECO_BUFFER_PERCENT=1
 
-$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/eco.tcl $(SDC_FILE)
+$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log

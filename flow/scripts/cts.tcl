@@ -582,9 +582,16 @@ set chain_cells {
 set chain_driver sg13g2_buf_4
 set chain_driver_delay 0.13
 
+# The smallest delay cell takes 0.45 ns, so a chain of delay cells alone
+# left branches up to 0.4 ns short of their aim: on run 11 an SRAM
+# clock pin came 0.337 ns before the registers' mean. The rest of each
+# chain is made up of buffers, about 0.11 ns each, and a branch short by
+# more than 0.08 ns gets at least the driver.
+set chain_step_delay 0.11
+
 proc chain_for {delay} {
-    global chain_cells chain_driver chain_driver_delay
-    if {$delay < $chain_driver_delay + 0.08} {
+    global chain_cells chain_driver chain_driver_delay chain_step_delay
+    if {$delay < $chain_driver_delay - 0.05} {
         return {}
     }
     set cells {}
@@ -594,6 +601,10 @@ proc chain_for {delay} {
             lappend cells $cell
             set left [expr {$left - $cell_delay}]
         }
+    }
+    while {$left >= $chain_step_delay - 0.04} {
+        lappend cells $chain_driver
+        set left [expr {$left - $chain_step_delay}]
     }
     lappend cells $chain_driver
     return $cells

@@ -6,6 +6,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/parasitics.tcl
 source $::env(FLOW_DIR)/scripts/regions.tcl
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -89,6 +90,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A port that meets logic gets its buffer here too; on a database whose
+# placement stage buffered the ports this finds none.
+set port_buffers [buffer_unbuffered_ports ${stage}_port_buffer]
+
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUFFER_PERCENT) : 2}]
@@ -117,6 +122,22 @@ if {$sizing_only} {
         }
     }
     set_max_transition 100.0 [current_design]
+
+    # This round's own routing moves a few loads over the kit's limits
+    # again (run 11: three pins at 2.56 ns against 2.507, three at 318 fF
+    # against 300), so here every pin within 10% of a limit is mended,
+    # whatever its slack.
+    set_max_transition 2.25 [current_design]
+    set_max_capacitance 0.27 [current_design]
+    report_check_types -max_slew -max_capacitance -violators -corner slow \
+        > $report_dir/${stage}_near_limit.txt
+    foreach line [split [exec cat $report_dir/${stage}_near_limit.txt] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line]} {
+            lappend slow_pins $line
+        }
+    }
+    set_max_transition 100.0 [current_design]
+    set_max_capacitance 100.0 [current_design]
 }
 set detour_prefix [expr {$stage eq "eco" ? "eco_detour" : "${stage}_detour"}]
 set detour_buffers 0
@@ -294,6 +315,7 @@ puts $summary [format "%-30s %10d" "strong buffers, long nets" $detour_buffers]
 puts $summary [format "%-30s %10d" "buffers made strong" $detour_resized]
 puts $summary [format "%-30s %10d" "nets on changed cells" $changed_nets]
 puts $summary [format "%-30s %10d" "hold cells resized" $hold_resized]
+puts $summary [format "%-30s %10d" "port buffers added" $port_buffers]
 close $summary
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
     > $report_dir/${stage}_timing.txt

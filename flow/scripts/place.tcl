@@ -95,6 +95,13 @@ source $::env(FLOW_DIR)/scripts/reset_tree.tcl
 build_reset_trees
 global_connect
 
+# ================================================================== port buffers
+# Each switching port meets a buffer, not logic (the sign-off electrical
+# check); the repair below sizes them with the rest.
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+buffer_unbuffered_ports port_buffer
+global_connect
+
 # ================================================================== repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
