@@ -428,6 +428,88 @@ clock_wire_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ================================================================== leaf buffer sizes
+# The tree builder takes sg13g2_buf_16 for every level (CTS-0051, "Sink
+# buffer is sg13g2_buf_16"): on run 11 its 1,954 buffers drew 18.4 of the
+# clock network's 25.4 mW in the workload (scripts/clock_power.py) and
+# held 88,600 um2. A buffer that drives sinks only is a leaf. Each leaf
+# takes the smallest of leaf_cells with which the estimated slew at every
+# one of its loads stays at most leaf_slew_limit at the slow corner. On
+# run 11 the worst sign-off clock slew, 138.6 ps at the typical corner
+# against a limit of 150, was 0.226 ns in this estimate; the limit here
+# leaves a fifth of that for routing.
+set leaf_cells      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_slew_limit 0.18
+
+proc leaf_slew {inst} {
+    set slew 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    return $slew
+}
+
+proc size_leaves {} {
+    global leaf_cells leaf_slew_limit
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]
+            || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set load [[$iterm getInst] getMaster]
+            if {[$load isBlock] || [regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [$load getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {$leaf} {
+            lappend leaves $inst
+        }
+    }
+    # Smallest first; a leaf whose sinks are too slow takes the next size.
+    set open $leaves
+    set worst 0.0
+    foreach cell $leaf_cells {
+        set master [[ord::get_db] findMaster $cell]
+        foreach inst $open {
+            $inst swapMaster $master
+        }
+        estimate_parasitics -placement
+        set next {}
+        set kept 0
+        foreach inst $open {
+            set slew [leaf_slew $inst]
+            if {$slew > $leaf_slew_limit && $cell ne [lindex $leaf_cells end]} {
+                lappend next $inst
+            } else {
+                incr kept
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        puts [format "cts: %d of %d leaf buffers are %s" $kept [llength $leaves] $cell]
+        set open $next
+    }
+    puts [format "cts: worst slew at the leaves' sinks %.3f ns" $worst]
+}
+size_leaves
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # ================================================================== branch balance
 # The tree builder does not balance the gated branches against the free
 # ones, and the SRAMs hang directly on the taps. Every branch is
@@ -585,9 +667,10 @@ set chain_driver_delay 0.13
 # The smallest delay cell takes 0.45 ns, so a chain of delay cells alone
 # left branches up to 0.4 ns short of their aim: on run 11 an SRAM
 # clock pin came 0.337 ns before the registers' mean. The rest of each
-# chain is made up of buffers, about 0.11 ns each, and a branch short by
+# chain is made up of buffers, about 0.135 ns each (sg13g2_buf_4 into
+# sg13g2_buf_4 at the slow corner, 0.122 to 0.176 ns), and a branch short by
 # more than 0.08 ns gets at least the driver.
-set chain_step_delay 0.11
+set chain_step_delay 0.135
 
 proc chain_for {delay} {
     global chain_cells chain_driver chain_driver_delay chain_step_delay
@@ -602,7 +685,7 @@ proc chain_for {delay} {
             set left [expr {$left - $cell_delay}]
         }
     }
-    while {$left >= $chain_step_delay - 0.04} {
+    while {$left >= $chain_step_delay - 0.05} {
         lappend cells $chain_driver
         set left [expr {$left - $chain_step_delay}]
     }
@@ -614,15 +697,20 @@ proc chain_for {delay} {
 # of their inputs and their read paths alike.
 set sram_lead 0.10
 
-proc balance {tap_nets} {
+# The first pass aims every branch at the latest register branch; the
+# second pass keeps that aim, so that a branch that the first pass took
+# past it does not draw every other branch after it (with the aim taken
+# again, insertion grew by 0.05 ns in the second pass).
+proc balance {tap_nets {target 0.0}} {
     global sram_lead
     set arrivals [sink_arrivals]
     set branch_list [branches $tap_nets]
-    set target 0.0
-    foreach branch $branch_list {
-        lassign $branch load kind sinks
-        if {$kind ne "macro"} {
-            set target [expr {max($target, [latest $sinks $arrivals])}]
+    if {$target == 0.0} {
+        foreach branch $branch_list {
+            lassign $branch load kind sinks
+            if {$kind ne "macro"} {
+                set target [expr {max($target, [latest $sinks $arrivals])}]
+            }
         }
     }
     set inserted 0
@@ -636,10 +724,12 @@ proc balance {tap_nets} {
         }
     }
     puts [format "balance: %d branches, target %.3f ns, %d cells inserted" [llength $branch_list] $target $inserted]
+    return $target
 }
 
+set balance_target 0.0
 foreach pass {1 2} {
-    balance $tap_nets
+    set balance_target [balance $tap_nets $balance_target]
     detailed_placement
     global_connect
     estimate_parasitics -placement
