@@ -120,7 +120,7 @@ ECO_REPORT     ?=
 CLOCK_DB       ?= $(BUILD)/6_final.odb
 CLOCK_SPEF     ?=
 
-.PHONY: scan-shift xcheck resets clock-report targets current mutant-proof
+.PHONY: scan-shift xcheck resets clock-report clock-power targets current mutant-proof
 
 SCAN_DB ?= $(BUILD)/placed.odb
 
@@ -140,6 +140,12 @@ clock-report:
 # The current check reads the grid currents of a sign-off run's IR check.
 current:
 	DATABASE=$(CLOCK_DB) IR=$(dir $(SIGNOFF_REPORT))ir $(OPENROAD) scripts/check_current.tcl
+
+# Clock network power by class and the flip-flops' clock activity, from
+# a sign-off run's power check (a report; it judges nothing).
+clock-power:
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/clock_power.py --run $(dir $(SIGNOFF_REPORT)) --out $(REPORT_DIR)/clock_power.txt
 
 MUTANT_PATCHES = $(filter-out %event_count.patch %early_load.patch,$(wildcard tests/cases/mutant_*.patch))
 
@@ -171,6 +177,7 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds
 	-$(MAKE) --no-print-directory resets; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL)_slow.spef; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory current SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory clock-power SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory mutant-proof; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json ECO_REPORT=$(ECO_SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	test "$$(sort -u $(BUILD)/signoff.status)" = 0
