@@ -93,6 +93,13 @@ foreach inst [$block getInsts] {
 # A port that meets logic gets its buffer here too; on a database whose
 # placement stage buffered the ports this finds none.
 set port_buffers [buffer_unbuffered_ports ${stage}_port_buffer]
+# New cells and nets leave the parasitics inconsistent (EST-0104 at the
+# next buffer insertion), so the estimate and the extraction are read
+# again; the new nets keep the estimate.
+if {$port_buffers > 0} {
+    estimate_parasitics -placement
+    read_corners $::env(BUILD)/${stage}_before.spef
+}
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
