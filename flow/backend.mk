@@ -11,7 +11,7 @@ BACKEND_RUN      = THREADS=$(BACKEND_THREADS) BUILD=$(BUILD)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 FINAL        = $(BUILD)/6_final
 
-.PHONY: cts grt route eco eco2 final gds eco-revision
+.PHONY: cts grt route eco eco2 eco3 final gds eco-revision
 
 # ================================================================== clock tree
 CTS_INPUTS = $(BUILD)/placed.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/regions.tcl flow/scripts/reset_tree.tcl $(SDC_FILE)
@@ -74,15 +74,30 @@ $(BUILD)/eco2.odb: $(STAMPS)/eco2.hash
 
 eco2: $(BUILD)/eco2.odb
 
-# ================================================================== final views
-FINAL_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
+# A third round, as the second, on the second one's routed result. Every
+# round routes all nets again, which moves a few paths by up to 0.1 ns
+# (run 12: -0.593 ns after the first round, -0.140 ns after the second),
+# so this one repairs setup to a margin of 0.1 ns.
+ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
-$(STAMPS)/final.hash: $(BUILD)/eco2.odb FORCE
+$(STAMPS)/eco3.hash: $(BUILD)/eco2.odb FORCE
+	@$(call hash_inputs,$(ECO3_INPUTS),eco3,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=0.1)
+
+$(BUILD)/eco3.odb: $(STAMPS)/eco3.hash
+	rm -f $@
+	$(BACKEND_RUN) ECO_NAME=eco3 ECO_SIZING_ONLY=1 ECO_SETUP_MARGIN=0.1 INPUT=$(BUILD)/eco2.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco3.log
+
+eco3: $(BUILD)/eco3.odb
+
+# ================================================================== final views
+FINAL_INPUTS = $(BUILD)/eco3.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
+
+$(STAMPS)/final.hash: $(BUILD)/eco3.odb FORCE
 	@$(call hash_inputs,$(FINAL_INPUTS),final,THREADS=$(BACKEND_THREADS))
 
 $(FINAL).odb: $(STAMPS)/final.hash
 	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef
-	$(BACKEND_RUN) INPUT=$(BUILD)/eco2.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
+	$(BACKEND_RUN) INPUT=$(BUILD)/eco3.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 $(FINAL).def: $(FINAL).odb
 
@@ -130,9 +145,15 @@ $(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasit
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/round1.odb flow/scripts/parasitics.tcl flow/scripts/finish.tcl
+# The second round, as the 133 MHz flow's, sizes and puts strong buffers
+# on the first round's routed and extracted wires only.
+$(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round1.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
+	rm -f $@
+	$(ECO_RUN) ECO_NAME=round2 ECO_SIZING_ONLY=1 INPUT=$(ECO_BUILD)/round1.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round2.log
+
+$(ECO_FINAL).odb: $(ECO_BUILD)/round2.odb flow/scripts/parasitics.tcl flow/scripts/finish.tcl
 	rm -f $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef
-	$(ECO_RUN) INPUT=$(ECO_BUILD)/round1.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
+	$(ECO_RUN) INPUT=$(ECO_BUILD)/round2.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
 
 $(ECO_FINAL).def: $(ECO_FINAL).odb
 
@@ -149,7 +170,7 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(BUILD)/klayout.lyt
 
 # Cells added and moved count against 4% of the frozen database's
 # standard cells, as a running total over the rounds.
-ECO_ROUNDS = round1
+ECO_ROUNDS = round1 round2
 
 $(ECO_BUILD)/%.cells: $(ECO_BUILD)/%.odb flow/scripts/cell_list.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/cell_list.tcl >/dev/null
