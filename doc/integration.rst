@@ -111,16 +111,17 @@ SPEF under the same terms at each corner, and the worst slack of each port
 and check is compared. The step fails when a difference exceeds 10 ps or a
 port is timed on one side only.
 
-The largest differences on the trial G database (Run Record: Floorplan
-Rework (Run 9), section 7) are given in the following table. The largest
-of all are on clock to output.
+The largest differences on run 11b's final database, the one that passed
+sign-off, are given in the following table (the trial G database of
+run 9's record read up to 7.4 ps). The largest of all are on clock to
+output.
 
 ======  ==============  =============  =============  ===========
 Corner  Input setup     Input hold     Output max     Output min
 ======  ==============  =============  =============  ===========
-slow    +5.5 ps         -0.1 ps        +7.4 ps        -6.4 ps
-typ     +3.2 ps         -0.1 ps        +7.2 ps        -6.3 ps
-fast    +1.5 ps         +0.1 ps        +6.5 ps        -5.9 ps
+slow    -0.1 ps         +0.1 ps        +1.4 ps        -1.3 ps
+typ     -0.1 ps         +0.1 ps        +1.4 ps        -1.3 ps
+fast    -0.1 ps         +0.1 ps        +1.4 ps        -1.3 ps
 ======  ==============  =============  =============  ===========
 
 A positive difference is slack that the model shows and the block does not.
@@ -189,8 +190,8 @@ The measured figures are given in the following table (slow corner, the
 project's clock report on the flow's own extraction). Run 9's tree missed
 both limits because of one late gated branch in the capture channel.
 Trial G, run 9's flow with the stream pins moved, meets the insertion
-limit and misses the skew limit. Run 11, the latest, was read at the slow
-corner with sign-off's capacitance scale. The 138 MHz revision's ECO round
+limit and misses the skew limit. Runs 11, 11b and 12 were read at the
+slow corner with sign-off's capacitance scale. The 138 MHz revision's ECO round
 keeps the tree, so its figures are not given separately; they were not
 measured on its database.
 
@@ -200,10 +201,17 @@ Revision     Run      Insertion (ns)      Skew (ns)           Earliest SRAM pin
 133 MHz      9        3.741               1.770               0.320 ns early
 133 MHz      trial G  2.869               0.695               0.277 ns early
 133 MHz      11       2.784               0.649               0.337 ns early
+133 MHz      11b      2.793               0.652               0.341 ns early
+133 MHz      12       2.900               0.430               0.178 ns early
 ===========  =======  ==================  ==================  =================
 
-The ``pclk`` tree of trial G reaches its 93 registers in 0.544 to
-0.555 ns.
+Run 11b keeps run 11's tree and is the database that passed sign-off.
+Run 12's tree (leaf buffers sized by slew, finer balance chains) meets
+all three limits, but that run missed setup by 0.131 ns
+(``runs/route_run12.rst``), so its tree is not the delivered one.
+
+The ``pclk`` tree of run 11b reaches its 93 registers in 0.566 to
+0.574 ns.
 
 The ECO rounds do not change the clock tree, so the 138 MHz revision is
 expected to give the 133 MHz figures.
@@ -234,29 +242,31 @@ valid/ready rule requires.
 
 The slack left inside the block against these budgets is given in the
 following table: setup at the slow corner, hold at the fast corner, worst
-port of each group. The figures are those of the trial G database with
-the flow's own extraction and sign-off's capacitance scale, as the
-read-back step reports them. They were not measured again on run 11,
-whose repair rounds changed cells near some ports.
+port of each group. The figures are those of run 11b's final database
+(the one that passed sign-off), with the flow's own extraction and
+sign-off's capacitance scale, as the read-back step of ``make views``
+reports them (``views_work/check.txt``).
 
 ==============================  ===============  ===============
 Ports                           Setup (ns)       Hold (ns)
 ==============================  ===============  ===============
-seg_data                        2.757            0.197
-seg_frame                       3.387            0.077
-acc_valid                       2.329            0.198
-rd_ready                        -0.149           0.159
-trig_valid, trig_bits           2.702            0.277
-acc_ready                       2.604            0.307
-rd_data, rd_valid, rd_last      2.643            0.046
-apb_* inputs                    7.351            0.100
-apb_* outputs                   9.114            0.117
-scan_in, shift mode             28.679           -0.099
-scan_out, shift mode            28.506           0.149
+seg_data                        2.800            0.194
+seg_frame                       3.079            0.184
+acc_valid                       2.308            0.233
+rd_ready                        0.168            0.179
+trig_valid, trig_bits           1.957            0.212
+acc_ready                       1.899            0.442
+rd_data, rd_valid, rd_last      2.054            0.094
+apb_* inputs                    7.274            0.145
+apb_* outputs                   8.856            0.155
+scan_in, shift mode             28.464           0.064
+scan_out, shift mode            28.432           0.196
 ==============================  ===============  ===============
 
-On trial G, ``rd_ready`` misses its budget by 0.149 ns and ``scan_in[1]``
-misses hold in shift mode by 0.099 ns.
+Every port meets its budget on run 11b. On trial G, before the port
+buffers, ``rd_ready`` missed its budget by 0.149 ns and ``scan_in[1]``
+missed hold in shift mode by 0.099 ns. Since run 11b each switching port
+meets an ``sg13g2_buf_4`` at its pin (``flow/scripts/port_buffers.tcl``).
 
 6 Resets
 ========
@@ -350,8 +360,8 @@ test_mode   0            1            both reset synchronizers are bypassed,
 Both controls are static within a mode. In shift mode both clocks run at
 25 MHz, and ``scan_in`` and ``scan_out`` have 10 ns budgets on their own
 clock. The chain lengths of a build are in the chain list that stitching
-writes (``reports/scan_chains.txt``). On trial G they were 1,084 or 1,085
-flip-flops on each ``clk`` chain and 93 on the ``pclk`` chain.
+writes (``reports/scan_chains.txt``). On run 11b (run 10's placement)
+they are 1,084 or 1,085 flip-flops on each ``clk`` chain and 93 on the ``pclk`` chain.
 
 While ``scan_en`` is 1 the SRAMs' memory enables are held low, so
 shifting never writes them. The SRAMs have no test access from outside the
@@ -381,10 +391,11 @@ SRAMs' timing models ignore them, and no sign-off check judges them.
 11 Not Checked
 ==============
 
-The views were built and read back on a copy of the trial G database,
-before the final run. The views of the 138 MHz revision were built by the
-same rules from that database timed at 7.246 ns, which checks the rules but
-not an ECO database. The following items were not checked:
+The 133 MHz views were built and read back on run 11b's final database
+(``make views-base``). The views of the 138 MHz revision were built by the
+same rules on a copy of the trial G database timed at 7.246 ns, which
+checks the rules but not an ECO database. The following items were not
+checked:
 
 - Access to the abstract's pins at the chip's own floorplan. The test top
   places the block alone, 120 um from every edge.

@@ -143,10 +143,13 @@ ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUIL
 $(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -f $@
-	$(ECO_RUN) ECO_NAME=round1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
+	$(ECO_RUN) ECO_NAME=round1 ECO_SIZING_ONLY=1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
 
-# The second round, as the 133 MHz flow's, sizes and puts strong buffers
-# on the first round's routed and extracted wires only.
+# Both rounds size and put strong buffers on slow routed nets only. On
+# run 11b's final database a first round with repair_design stopped with
+# RSZ-0074 (a net's global route reaches 2 of its 3 pins: the antenna
+# diodes of the last repair round join nets after their global route).
+# The second round works on the first one's routed and extracted wires.
 $(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round1.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round2 ECO_SIZING_ONLY=1 INPUT=$(ECO_BUILD)/round1.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round2.log

@@ -27,6 +27,8 @@ Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um
 10    f59ba0d  route, GDS  -0.831  -9.16   +0.005  0         0          2,202,840   route_run11.rst
 10e   443c108  repair      -0.663  -2.37   +0.013  \-        \-         \-          route_run11.rst
 11    8b0896c  route, GDS  +0.015  0       +0.022  0         0          2,206,236   route_run11.rst
+11b   bcb1ad4  repair, GDS +0.001  0       +0.028  \-        0          2,212,204   route_run12.rst
+12    bcb1ad4  route, GDS  -0.131  -1.02   +0.019  0         \-         2,192,169   route_run12.rst
 ====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -61,3 +63,10 @@ corner parasitics, and its figures are the flow's, which equal sign-off's
 within 1 ps. Run 11 takes run 10's placement and runs the tree stage and
 every later stage of commit 8b0896c, with the whole sign-off run; its
 figures are the sign-off command's, which equal the flow's final stage.
+
+Run 11b is run 11's routed database with the three repair rounds of commit
+bcb1ad4 at six threads, followed by the whole sign-off run, which passed;
+its figures are the sign-off command's. Run 12 is the flow of commit
+bcb1ad4 from placement to GDS (placement with port buffers, the new clock
+tree); its figures are the flow's final stage, and it had no sign-off
+run. Its area is the final stage's design area.

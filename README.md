@@ -10,71 +10,59 @@ buffers for a Level-1 accept, which streams eight events out on a 32-bit
 valid/ready port. It is one flat IHP SG13G2 block with 15 SRAM macros, built
 for 133 MHz with a 138 MHz timing-ECO revision.
 
-![Routed engine, run 11: the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run11.png)
+![Routed engine, run 11b: the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run11b.png)
 
 ## Targets and results
 
 The table holds each target of the specification against the latest
-measured figure, with the commit and run that gave it. Run 11
-(`runs/route_run11.rst`) took run 10's placement (commit f59ba0d, whose
-inputs are unchanged since) and ran the tree stage and every later stage
-of commit 8b0896c, followed by a whole `signoff run` of
-`signoff/ztf_engine.toml`. It was built stage by stage on a shared
-machine, not as one `make signoff` from a clean checkout.
+measured figure, with the commit and run that gave it. Run 11b
+(`runs/route_run12.rst`) passed a whole `signoff run` of
+`signoff/ztf_engine.toml` (SIGNOFF PASS, `runs/signoff.csv`). It is run
+11's routed database (placement of commit f59ba0d, tree and routing of
+commit 8b0896c) with the three repair rounds of commit bcb1ad4, which
+buffer every port and repair slew, capacitance and setup on sign-off's
+extraction. It was built stage by stage on a shared machine with the
+repair rounds at six threads, not as one `make signoff` from a clean
+checkout. Run 12 is the flow of commit bcb1ad4 from placement, as a
+clean checkout builds it: its new clock tree meets the own clock report,
+but it misses setup by 0.131 ns, so the committed flow does not yet
+rebuild the signed-off database.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput (mean cycles between triggers) | at most 24 | 24 | 8b0896c, run 11 sign-off (bench) |
-| Frame-to-trigger latency | at most 96 cycles | 88 | 8b0896c, run 11 sign-off (bench) |
+| Throughput (mean cycles between triggers) | at most 24 | 24 | bcb1ad4, run 11b sign-off (bench) |
+| Frame-to-trigger latency | at most 96 cycles | 88 | bcb1ad4, run 11b sign-off (bench) |
 | Seed lanes | 4 to 8 | 5 | 3f634c4 |
-| Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,224 | 8b0896c, run 11 sign-off (size) |
-| RTL line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | 8b0896c, run 11 sign-off (coverage) |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | 8b0896c, run 11 sign-off (mutants); 7e17fe2 |
-| Reset hazard check (own) | pass | pass | 8b0896c, `make resets` |
-| Scan shift on the final netlist, four-state run (own) | pass | pass, pass | 8b0896c, run 11 |
-| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan, 58.6% routed (missed, `runs/area_run10.rst`); 1.49 | 8b0896c, run 11 (`make targets`) |
-| Die area | at most 3,885,200 um2 | 3,885,146 um2 | 8b0896c, run 11 sign-off (goals) |
-| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.015 ns (flow, equal to sign-off within 1 ps on run 10e); sign-off: +0.015 ns | 8b0896c, run 11 |
-| Hold WNS, func and shift, every corner | 0 | met, +0.022 ns worst | 8b0896c, run 11 sign-off |
-| Routed setup WNS at 7.246 ns before the ECO | reported | -0.258 ns (TNS -5.91 ns) | 8b0896c, run 11 final stage |
-| Clock pin slew, typical corner | 150 ps | met | 8b0896c, run 11 sign-off (clocks) |
-| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | 2.784 ns; 0.649 ns and 0.337 ns, missed | 8b0896c, run 11 (`make clock-report`) |
-| Slew and capacitance, slow corner | Liberty limits | 3 slew and 3 capacitance misses (2.564 ns against 2.507, 318 fF against 300) | 8b0896c, run 11 sign-off |
-| Port buffers | every port buffered | 132 ports meet logic directly, missed | 8b0896c, run 11 sign-off (electrical) |
-| Router rules, antennas | 0, 0 | 0, 0 | 8b0896c, run 11 sign-off |
-| Stricter antenna deck | ratio up to 220 | no marker | f59ba0d, run 10 GDS |
-| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.166%, VDD 0.081%; current density at most 47% of the limit | f59ba0d, run 10 (`runs/ir_sources.rst`) |
-| Gate-level runs, equivalence, RTL comparison | pass | pass | 8b0896c, run 11 sign-off |
-| Power on the workload, typical corner | reported | 49.05 mW | 8b0896c, run 11 sign-off |
-| LVS | clean | pass | 8b0896c, run 11 sign-off |
-| DRC (kit deck) | clean | pass (862 rules; SRAMs as black boxes, density not checked) | 8b0896c, run 11 sign-off |
-| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: one round on run 11 took 7.246 ns from -0.258 to -0.150 ns (30 endpoints, TNS -2.10 ns) with 69 cells added or moved (0.13%); its partial sign-off passed frozen and equivalence and failed slack | 8b0896c |
-| CI time | about 20 minutes | 32 minutes, missed (placement takes 27) | 82244bd |
+| Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,224 | bcb1ad4, run 11b sign-off (size) |
+| RTL line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | bcb1ad4, run 11b sign-off (coverage) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | bcb1ad4, run 11b sign-off (mutants); 7e17fe2 |
+| Reset hazard check (own) | pass | pass | 8b0896c, `make resets` (RTL unchanged since) |
+| Scan shift on the final netlist, four-state run (own) | pass | pass (run 11b), pass (8b0896c, RTL unchanged since) | bcb1ad4, run 11b |
+| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan, 58.8% routed (missed, `runs/area_run10.rst`); 1.49 | bcb1ad4, run 11b (`make targets`) |
+| Die area | at most 3,885,200 um2 | 3,885,146 um2 | bcb1ad4, run 11b sign-off (goals) |
+| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.001 ns (flow and sign-off) | bcb1ad4, run 11b |
+| Hold WNS, func and shift, every corner | 0 | met, +0.028 ns worst | bcb1ad4, run 11b sign-off |
+| Routed setup WNS at 7.246 ns before the ECO | reported | -0.272 ns (TNS -6.51 ns) | bcb1ad4, run 11b final stage |
+| Clock pin slew, typical corner | 150 ps | 140.4 ps | bcb1ad4, run 11b sign-off (clocks) |
+| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 11b: 2.793 ns; 0.652 ns and 0.341 ns, missed. Run 12's tree: 2.900, 0.430, 0.178 ns, met, in a run that missed setup | bcb1ad4, runs 11b and 12 (`make clock-report`) |
+| Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
+| Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
+| Stricter antenna deck | ratio up to 220 | no marker on run 10's GDS; run 11b's: see `runs/route_run12.rst` | f59ba0d, run 10 GDS |
+| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.161%, VDD 0.076%; current density at most 60.5% of the limit | bcb1ad4, run 11b sign-off (ir), `make current` |
+| Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
+| Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (`make clock-power`) | bcb1ad4, run 11b sign-off |
+| LVS | clean | pass | bcb1ad4, run 11b sign-off |
+| DRC (kit deck) | clean | pass (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b sign-off |
+| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: on run 11b the first round with repair_design stopped (RSZ-0074); the rounds are now sizing and strong buffers only (`runs/route_run12.rst`, section 6) | bcb1ad4 |
+| CI time | about 20 minutes | 28 minutes, missed (placement takes most of it) | 8224ed0, CI |
 
-The design is not signed off. The whole `signoff run` of run 11 passed
-lock, design, size, structure, antenna, placement, equivalence,
-crossings, bench, grid, parasitics, corners, coverage, exceptions,
-constraint coverage, SDC, gate-level runs, power, routing, macros, RTL
-comparison, IR drop, LVS, mutants, DRC and goals. Setup (+0.015 ns) and
-hold (+0.022 ns) were met in both modes at every corner, and the clock
-check passed; the run still reports slack and clocks as failed only
-because their pending rows, written before it, had nothing left to
-cover, and those rows have since been removed. Electrical stays open in
-`signoff/pending`: 3 slew and 3 capacitance misses at the slow corner,
-and 132 ports that meet logic without a buffer, because the flow inserts
-no port buffers (runs 9 and 10 had the same miss under the older
-electrical row). The record row waits for a run that passes.
-
-The flow's timing now equals sign-off's: the repair and final stages
-read the nominal extraction with sign-off's capacitance scale per corner
-(1.12 slow, 0.88 fast), which was the whole 0.58 ns gap of run 10. Setup
-closed through a second repair round on the routed extraction that puts
-strong buffers on slow nets near a miss, and the clock check through a
-gate clone for every far group of a gated clock's registers. The own
-clock report still misses skew (0.649 ns) and the SRAMs' lead
-(0.337 ns), the own target check misses utilization, CI misses its
-20 minutes, and the 138 MHz revision has one unfinished ECO round.
-`runs/route_run11.rst` gives the causes and the steps taken.
+Run 11b is signed off at 133 MHz; the project as a whole is not: the
+138 MHz revision is not signed off, the committed flow from a clean
+checkout gives run 12 (setup -0.131 ns at sign-off's extraction in the
+flow), and no `make signoff` has run from a clean checkout. The own
+clock report misses skew and the SRAMs' lead on run 11b, the own target
+check misses utilization, and CI misses its 20 minutes.
+`runs/route_run12.rst` gives the causes and the steps taken.
 
 The RTL is frozen at commit a2445b4 (specification, section 10); a later
 RTL change needs a reason from a report, a review finding or a failing
@@ -111,9 +99,9 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation, the four-state run and the reset hazard check,
 and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. It took
-32 minutes in a clean clone with an empty HOME on this machine at commit
-82244bd with the present CI targets, at a load average of 10 to 20 on 15
-cores, and placement alone takes 27 of them (`doc/verification.rst`,
+28 minutes (1,674 s) in CI at commit 8224ed0, and 32 minutes in a
+clean clone with an empty HOME on this machine at commit 82244bd at a
+load average of 10 to 20 on 15 cores, where placement alone took 27 (`doc/verification.rst`,
 section 10). `make place` builds up to placement, `make gds` the
 routed database and GDS, `make eco-revision` the 138 MHz revision from
 the 133 MHz final database, and `make signoff` both revisions with the
