@@ -135,6 +135,8 @@ gds: $(FINAL).gds
 # Timing repair rounds on the signed-off 133 MHz database, with RTL,
 # outline, pins, macros, grid and clock tree unchanged.
 ECO_BUILD  = $(dir $(BUILD))ztf_engine_eco
+# The rounds that the revision takes, in order; each reads the one before.
+ECO_ROUNDS ?= round1 round2
 ECO_FINAL  = $(ECO_BUILD)/6_final
 ECO_PERIOD = 7.246
 ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
@@ -154,9 +156,12 @@ $(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round1.odb flow/scripts/load.tcl flow/scri
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round2 ECO_SIZING_ONLY=1 INPUT=$(ECO_BUILD)/round1.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round2.log
 
-$(ECO_FINAL).odb: $(ECO_BUILD)/round2.odb flow/scripts/parasitics.tcl flow/scripts/finish.tcl
+# The final stage reads the last round that ECO_ROUNDS names.
+ECO_LAST = $(ECO_BUILD)/$(lastword $(ECO_ROUNDS)).odb
+
+$(ECO_FINAL).odb: $(ECO_LAST) flow/scripts/parasitics.tcl flow/scripts/finish.tcl
 	rm -f $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef
-	$(ECO_RUN) INPUT=$(ECO_BUILD)/round2.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
+	$(ECO_RUN) INPUT=$(ECO_LAST) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
 
 $(ECO_FINAL).def: $(ECO_FINAL).odb
 
@@ -173,7 +178,6 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(BUILD)/klayout.lyt
 
 # Cells added and moved count against 4% of the frozen database's
 # standard cells, as a running total over the rounds.
-ECO_ROUNDS = round1 round2
 
 $(ECO_BUILD)/%.cells: $(ECO_BUILD)/%.odb flow/scripts/cell_list.tcl
 	INPUT=$< OUTPUT=$@ $(OPENROAD) flow/scripts/cell_list.tcl >/dev/null

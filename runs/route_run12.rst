@@ -198,5 +198,17 @@ global route misses a pin (inferred from the message; not traced
 further). Both ECO rounds are now sizing and strong buffers only
 (``ECO_SIZING_ONLY``), which need no global route of the old nets.
 
-A sizing-only first round on run 11b was started from this commit; its figures are added below when it ends.
+The sizing-only rounds on run 11b, at eight threads (slow-corner setup at
+7.246 ns, fast-corner hold, ns):
+
+=======  ==================  ==================  =====  =========================
+Round    Setup before (TNS)  Setup after (TNS)   Hold   Cells added or resized,
+                                                        strong buffers
+=======  ==================  ==================  =====  =========================
+1        -0.272 (-6.42)      -0.194 (-2.14)      0.018  108, 30 (8 made strong)
+ROUND2
+=======  ==================  ==================  =====  =========================
+
+Round 1's sizing reached -0.003 ns on the extracted wires before
+routing; routing every net again left -0.194 ns.
 
