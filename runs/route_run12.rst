@@ -159,6 +159,13 @@ run 11's routed database; it is not one ``make signoff`` from a clean
 checkout, and the flow of commit bcb1ad4 from placement gives run 12, not
 run 11b.
 
+The stricter antenna deck of ``signoff help closing`` on run 11b's GDS
+(19 minutes) marked four gate polygons on two nets near x = 2,171 and
+2,181 um, y = 955 to 1,005 um, neither with a diode: cumulative ratios
+221.1 and 200.9 (the kit's limit 200; a ratio up to 220 may stand). The
+first is over that allowance by 0.5% and is listed as a miss; the nets
+were not traced in this run.
+
 Own checks on run 11b: scan shift through all eight chains pass
 (1,084 or 1,085 flip-flops a ``clk`` chain, 93 on ``pclk``); current
 density pass (worst VSS Metal1 at 60.5% of the kit's limit); the
@@ -174,9 +181,15 @@ tree, and the target check misses utilization (58.8%).
   register in the fitter. Useful skew for that branch, or balancing the
   registers of a branch rather than its latest sink, is the next step,
   then a whole run.
-- Utilization stays 58.8% on run 11b. Run 12's leaf sizing would save
-  about 29,000 um2 of the tree's 88,600 (1.9 points), not enough alone;
-  the reset tree (buf_16 and buf_8) is the next class.
+- Utilization stays 58.8% on run 11b and reads 58.2% on run 12
+  (``scripts/area_breakdown.tcl``): the tree's buffers fell from
+  88,634 to 59,186 um2, and its balance chains rose from 9,508 to
+  15,139 um2. 523 buf_16 leaves were not sized: the sizing takes only
+  leaves whose loads are all registers, and takes a clock gate or one of
+  the tree builder's dummy-load inverters (501 ``inv_1``) for a tree
+  level.
+  Tie cells hold 25,902 um2 (3,569 cells, one for each tied SRAM pin)
+  and the reset tree 40,790 um2; those are the next classes.
 - The repair rounds route every net again, so each round moves paths by
   up to 0.35 ns; routing only the changed nets would let them converge.
 
@@ -206,9 +219,41 @@ Round    Setup before (TNS)  Setup after (TNS)   Hold   Cells added or resized,
                                                         strong buffers
 =======  ==================  ==================  =====  =========================
 1        -0.272 (-6.42)      -0.194 (-2.14)      0.018  108, 30 (8 made strong)
-ROUND2
+2        -0.194 (-2.14)      -0.160 (-1.03)      0.028  47, 6 (2 made strong)
 =======  ==================  ==================  =====  =========================
 
 Round 1's sizing reached -0.003 ns on the extracted wires before
-routing; routing every net again left -0.194 ns.
+routing; routing every net again left -0.194 ns. Round 2 closed part of
+the rest and left -0.160 ns (TNS -1.03 ns). The revision is not closed;
+more sizing rounds of this kind gain 0.03 to 0.08 ns each, and routing
+only the changed nets would keep a round's gain.
+
+``make eco-revision``'s count (``flow/scripts/eco_count.py``) against the
+54,723 standard cells of run 11b's final database (fill, decap and
+antenna diodes left out):
+
+.. code-block:: text
+
+   round         added  removed  resized    moved      total  percent
+   round1           31        0       77       34         65    0.12%
+   round2           17        0       30       16         98    0.18%
+   eco_count: PASS, 0.18% of 4.0%
+
+A partial sign-off of the revision (``signoff run
+signoff/ztf_engine_eco.toml --only frozen,slack,equiv``) on round 2's
+final database:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.15961 ns, u_fitter.stage_valid[3]$_DFF_PN0_/Q to
+              u_fitter.s3_sum[15]$_DFF_PN0_/D; 20 of 16582 endpoints miss, by 1.03 ns in all
+   figures: period_ns=7.246 setup_slack_ns=-0.15961 hold_slack_ns=0.027519
+   SIGNOFF FAIL ztf_engine_eco (not signed off): 2 passed; failed: slack
+
+Equivalence passed (the second of the two passed checks); the flow's
+-0.160 ns equals sign-off's. The revision's worst path starts at the
+same fitter register as run 12's miss at 133 MHz. No GDS, views or
+whole sign-off run of the revision were made in this run.
 

@@ -47,13 +47,13 @@ rebuild the signed-off database.
 | Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 11b: 2.793 ns; 0.652 ns and 0.341 ns, missed. Run 12's tree: 2.900, 0.430, 0.178 ns, met, in a run that missed setup | bcb1ad4, runs 11b and 12 (`make clock-report`) |
 | Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
 | Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
-| Stricter antenna deck | ratio up to 220 | no marker on run 10's GDS; run 11b's: see `runs/route_run12.rst` | f59ba0d, run 10 GDS |
+| Stricter antenna deck | ratio up to 220 | run 11b's GDS: 4 gates on 2 nets without a diode, cumulative ratio 221.1 (over by 0.5%) and 200.9; run 10's GDS: no marker | bcb1ad4, run 11b GDS |
 | Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.161%, VDD 0.076%; current density at most 60.5% of the limit | bcb1ad4, run 11b sign-off (ir), `make current` |
 | Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
 | Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (`make clock-power`) | bcb1ad4, run 11b sign-off |
 | LVS | clean | pass | bcb1ad4, run 11b sign-off |
 | DRC (kit deck) | clean | pass (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b sign-off |
-| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: on run 11b the first round with repair_design stopped (RSZ-0074); the rounds are now sizing and strong buffers only (`runs/route_run12.rst`, section 6) | bcb1ad4 |
+| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: two sizing rounds on run 11b took 7.246 ns from -0.272 to -0.160 ns (TNS -1.03 ns) with 0.18% of the frozen cells added or moved (`runs/route_run12.rst`, section 6) | 36f470b, run 11b |
 | CI time | about 20 minutes | 28 minutes, missed (placement takes most of it) | 8224ed0, CI |
 
 Run 11b is signed off at 133 MHz; the project as a whole is not: the
