@@ -165,13 +165,22 @@ include flow/views.mk
 # project's own checks. It takes hours and runs outside CI.
 SIGNOFF_OUT     ?= build/signoff/ztf_engine
 ECO_SIGNOFF_OUT ?= build/signoff/ztf_engine_eco
+# The two configurations are judged side by side, each on seven cores;
+# the kit's DRC takes most of either run. SIGNOFF_ARGS=--record writes
+# the figures of both runs to runs/signoff.csv.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_ARGS    ?=
 
 .PHONY: signoff
 
 signoff: $(FINAL).gds $(ECO_FINAL).gds
 	-$(MAKE) --no-print-directory views; echo $$? >$(BUILD)/signoff.status
-	-timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(THREADS) --out $(SIGNOFF_OUT); echo $$? >>$(BUILD)/signoff.status
-	-timeout $(TIMEOUT) signoff run signoff/ztf_engine_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF_OUT); echo $$? >>$(BUILD)/signoff.status
+	(timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    >$(BUILD)/logs/signoff_base.log 2>&1; echo $$? >$(BUILD)/signoff_base.status) & \
+	(timeout $(TIMEOUT) signoff run signoff/ztf_engine_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+	    >$(BUILD)/logs/signoff_eco.log 2>&1; echo $$? >$(BUILD)/signoff_eco.status) & \
+	wait; tail -n 3 $(BUILD)/logs/signoff_base.log $(BUILD)/logs/signoff_eco.log; \
+	cat $(BUILD)/signoff_base.status $(BUILD)/signoff_eco.status >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory xcheck; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory resets; echo $$? >>$(BUILD)/signoff.status

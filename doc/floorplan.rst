@@ -414,24 +414,35 @@ the east column's macros.
 9.4 Repair on the Routed Database
 ---------------------------------
 
-The routed database goes through one more repair stage
-(``flow/scripts/eco.tcl``) before the final views. It extracts the
-routed parasitics. Every logic cell whose output then misses the slew
-or capacitance limit first gets an ``sg13g2_buf_8`` beside it: such a
-net runs round an SRAM, far longer than its Steiner tree, and the
-repair, which plans buffers on that tree, would leave the weak driver on
-the long wire. The stage then repairs slew and capacitance, setup with a
-margin of 0.03 ns and hold with a margin of 0.03 ns, with buffer removal
-off and at most 2% of the cells added in each repair. The wrappers' hold
-cells are released during the repair, and the report counts any that
-were resized. Only the new and resized cells are legalized, with every
-other cell locked, and the global route is updated for the nets on them.
-The detailed route is then redone from the global routes for every net,
-because the router cannot read back its own wires to the SRAM and block
-pins (``DRT-1010``, non-orthogonal wire, at their off-grid jogs), and with
-guides in place it routes every net in any case. Changed nets are
-estimated from placement during the repair: estimates from the global
-route stopped the repair with ``GRT-0229`` on the routed database.
+The routed database goes through three repair rounds
+(``flow/scripts/eco.tcl``, stages ``eco``, ``eco2`` and ``eco3``) before
+the final views. Each round reads the extraction of its input, made in a
+session of its own (``flow/scripts/extract.tcl``): extraction rewrites
+the routed wires in memory, and the detailed router then stops on them
+(``DRT-1010``, non-orthogonal wire, at the off-grid jogs of SRAM and
+block pins). Registers that launch failing paths are first clocked
+earlier, up their own branch through clock buffers and delay cells
+only, within their own inputs' setup slack and no earlier than the
+latest clock sink less 0.5 ns (``flow/scripts/useful_skew.tcl``; the
+5% OCV derate costs a path about a tenth of its unshared clock path,
+and the balance chains make that path long). Every logic cell whose
+output then misses the slew or capacitance limit gets an
+``sg13g2_buf_8`` beside it: such a net runs round an SRAM, far longer
+than its Steiner tree, and the repair, which plans buffers on that tree,
+would leave the weak driver on the long wire. The first round then
+repairs slew and capacitance, setup with a margin of 0.03 ns and hold
+with a margin of 0.03 ns, with buffer removal off and at most 2% of the
+cells added in each repair; the second and third rounds only size cells
+and add strong buffers, the third to a setup margin of 0.1 ns. The
+wrappers' hold cells are released during the repair, and the report
+counts any that were resized. Only the new and resized cells are
+legalized, with every other cell locked; the global route is updated for
+the nets on them and on the moved clock pins, and only those nets are
+routed again, so that every other net keeps its wire and the timing that
+the repair saw. Changed nets are estimated from placement during the
+repair: estimates from the global route stopped the repair with
+``GRT-0229`` on the routed database. Until run 12 every round routed
+all nets again, which moved paths by up to 0.35 ns from round to round.
 
 9.5 ECO Revision
 ----------------

@@ -50,42 +50,46 @@ $(BUILD)/routed.odb: $(STAMPS)/route.hash
 route: $(BUILD)/routed.odb
 
 # ================================================================== timing repair on the routed database
-ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco.hash: $(BUILD)/routed.odb FORCE
-	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS))
+	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS) ECO_USEFUL_SKEW=1)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	rm -f $@
-	$(BACKEND_RUN) ECO_NAME=eco INPUT=$(BUILD)/routed.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	$(BACKEND_RUN) ECO_NAME=eco ECO_USEFUL_SKEW=1 INPUT=$(BUILD)/routed.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 eco: $(BUILD)/eco.odb
 
 # A second round on the first one's routed and extracted result, with
 # sizing and strong buffers only.
-ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco2.hash: $(BUILD)/eco.odb FORCE
-	@$(call hash_inputs,$(ECO2_INPUTS),eco2,THREADS=$(BACKEND_THREADS))
+	@$(call hash_inputs,$(ECO2_INPUTS),eco2,THREADS=$(BACKEND_THREADS) ECO_USEFUL_SKEW=1)
 
 $(BUILD)/eco2.odb: $(STAMPS)/eco2.hash
 	rm -f $@
-	$(BACKEND_RUN) ECO_NAME=eco2 ECO_SIZING_ONLY=1 INPUT=$(BUILD)/eco.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco2.log
+	$(BACKEND_RUN) ECO_NAME=eco2 ECO_SIZING_ONLY=1 ECO_USEFUL_SKEW=1 INPUT=$(BUILD)/eco.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco2.log
 
 eco2: $(BUILD)/eco2.odb
 
-# A third round, as the second, on the second one's routed result. Every
-# round routes all nets again, which moves a few paths by up to 0.1 ns
-# (run 12: -0.593 ns after the first round, -0.140 ns after the second),
-# so this one repairs setup to a margin of 0.1 ns.
-ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
+# A third round, as the second, on the second one's routed result, with
+# a setup margin of 0.1 ns. Until run 12 every round routed all nets
+# again, which moved paths by up to 0.35 ns (run 12: -0.593 ns after the
+# first round, -0.140 ns after the second). The rounds now route only
+# the nets that they change; on run 12's third-round database such a
+# round took its setup from -0.131 to -0.001 ns in 22 minutes at four
+# threads. Every round also clocks earlier the registers that launch
+# failing paths, within their own inputs' slack (useful_skew.tcl).
+ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco3.hash: $(BUILD)/eco2.odb FORCE
-	@$(call hash_inputs,$(ECO3_INPUTS),eco3,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=0.1)
+	@$(call hash_inputs,$(ECO3_INPUTS),eco3,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=0.1 ECO_USEFUL_SKEW=1)
 
 $(BUILD)/eco3.odb: $(STAMPS)/eco3.hash
 	rm -f $@
-	$(BACKEND_RUN) ECO_NAME=eco3 ECO_SIZING_ONLY=1 ECO_SETUP_MARGIN=0.1 INPUT=$(BUILD)/eco2.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco3.log
+	$(BACKEND_RUN) ECO_NAME=eco3 ECO_SIZING_ONLY=1 ECO_SETUP_MARGIN=0.1 ECO_USEFUL_SKEW=1 INPUT=$(BUILD)/eco2.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/logs/eco3.log
 
 eco3: $(BUILD)/eco3.odb
 
@@ -142,7 +146,7 @@ ECO_PERIOD = 7.246
 ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
              ECO_BUFFER_PERCENT=1
 
-$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
+$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round1 ECO_SIZING_ONLY=1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
@@ -152,7 +156,7 @@ $(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasit
 # RSZ-0074 (a net's global route reaches 2 of its 3 pins: the antenna
 # diodes of the last repair round join nets after their global route).
 # The second round works on the first one's routed and extracted wires.
-$(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round1.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/eco.tcl $(SDC_FILE)
+$(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round1.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
 	rm -f $@
 	$(ECO_RUN) ECO_NAME=round2 ECO_SIZING_ONLY=1 INPUT=$(ECO_BUILD)/round1.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round2.log
 

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/parasitics.tcl
 source $::env(FLOW_DIR)/scripts/regions.tcl
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -33,7 +34,11 @@ proc timing_summary {file label} {
     puts $file [format "%-30s %10.3f ns" "$label hold WNS, slow" [sta::worst_slack -min -corner slow]]
 }
 
-extract_and_read $::env(BUILD)/${stage}_before.spef
+set before_spef $::env(BUILD)/${stage}_before.spef
+exec env INPUT=$::env(INPUT) SPEF=$before_spef openroad -no_init -no_splash -exit \
+    $::env(FLOW_DIR)/scripts/extract.tcl >$::env(BUILD)/logs/${stage}_extract.log 2>@1
+scale_corners $before_spef
+read_corners $before_spef
 set summary [open $report_dir/$stage.txt w]
 timing_summary $summary "before"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
@@ -61,7 +66,7 @@ global_route -start_incremental
 # from the global route stop the repair here with GRT-0229 (an edge usage
 # of 65535 on a routed database).
 estimate_parasitics -placement
-read_corners $::env(BUILD)/${stage}_before.spef
+read_corners $before_spef
 
 # ================================================================== repair
 # The wrappers' hold cells are released, because buffering stops at a
@@ -98,12 +103,26 @@ set port_buffers [buffer_unbuffered_ports ${stage}_port_buffer]
 # again; the new nets keep the estimate.
 if {$port_buffers > 0} {
     estimate_parasitics -placement
-    read_corners $::env(BUILD)/${stage}_before.spef
+    read_corners $before_spef
 }
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.03}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUFFER_PERCENT) : 2}]
+
+# Registers that launch failing paths are clocked earlier where their
+# own inputs allow it (useful_skew.tcl). The 133 MHz rounds do this; the
+# ECO revision keeps the frozen clock tree. The skew budget keeps 0.1 ns
+# of the 0.6 ns skew limit for the rounds' routing.
+set skew_moves 0
+if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+    set skew_moves [useful_skew $report_dir/${stage}_useful_skew.txt $setup_margin 0.5 50]
+    puts "eco: $skew_moves registers clocked earlier"
+    if {$skew_moves > 0} {
+        estimate_parasitics -placement
+        read_corners $before_spef
+    }
+}
 
 # A net that the router takes round an SRAM is far longer than its
 # Steiner tree, so the repair, which plans buffers on that tree, leaves
@@ -257,11 +276,15 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Nets on a new, resized or moved cell get a new global route. The
-# detailed route is then redone for every net from the global routes:
-# the router cannot take up its own wires again (DRT-1010 on off-grid
-# jogs at SRAM and block pins), and with guides in place it routes every
-# net anyway.
+# Nets on a new, resized or moved cell, and the clock nets of registers
+# clocked earlier, get a new global route, and only their wires are taken
+# up: every other net keeps its routed wire, so that the repair's timing
+# holds after routing. (Until run 12 every net was routed again: the
+# stage extracted its input in the same session, and the router then
+# stopped on the rewritten wires with DRT-1010. Routing all nets again
+# moved paths by up to 0.35 ns and took up to three antenna rounds.)
+# Global routing already takes up the changed nets' wires, so the count
+# below is mostly zero; it stays as a guard.
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -275,17 +298,35 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach name $::useful_skew_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
+}
 set changed_nets [dict size $nets]
 puts "eco: [llength $changed] cells added or resized, $changed_nets nets on them"
 
 global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        odb::dbWire_destroy $wire
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+proc destroy_wires {nets} {
+    set count 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
     }
+    return $count
 }
+if {$route_mode eq "all"} {
+    set taken_up [destroy_wires [$block getNets]]
+} else {
+    set taken_up [destroy_wires [dict values $nets]]
+}
+puts "eco: wires of $taken_up nets taken up ($route_mode)"
 
 # ================================================================== detailed route
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -294,7 +335,19 @@ check_placement
 global_connect
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+set route_start [clock seconds]
+if {[catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]} {
+    # A kept wire that the router cannot read back ends the incremental
+    # route; every net is then routed again, as the stage did until run 12.
+    puts "eco: incremental detailed route stopped ($message); routing every net again"
+    set route_mode "all, after: $message"
+    remove_fillers
+    destroy_wires [$block getNets]
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+}
+puts "eco: detailed route in [expr {[clock seconds] - $route_start}] s"
 
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
@@ -323,6 +376,9 @@ puts $summary [format "%-30s %10d" "buffers made strong" $detour_resized]
 puts $summary [format "%-30s %10d" "nets on changed cells" $changed_nets]
 puts $summary [format "%-30s %10d" "hold cells resized" $hold_resized]
 puts $summary [format "%-30s %10d" "port buffers added" $port_buffers]
+puts $summary [format "%-30s %10d" "registers clocked earlier" $skew_moves]
+puts $summary [format "%-30s %10s" "nets routed again" "$taken_up ($route_mode)"]
+puts $summary [format "%-30s %10d" "antenna rounds" $antenna_rounds]
 close $summary
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
     > $report_dir/${stage}_timing.txt

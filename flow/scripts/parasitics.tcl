@@ -10,18 +10,24 @@
 set corner_cap_scale {slow 1.12 fast 0.88}
 
 proc extract_corners {spef} {
-    global platform_dir corner_cap_scale
+    global platform_dir
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
+    scale_corners $spef
+    read_corners $spef
+}
+
+# Writes the corner copies of a nominal extraction.
+proc scale_corners {spef} {
+    global corner_cap_scale
     dict for {corner scale} $corner_cap_scale {
         set scaled [file rootname $spef]_$corner.spef
         exec sed -e "1,20s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
         if {[exec grep -m1 -c "^\\*C_UNIT $scale PF" $scaled] != 1} {
-            error "extract_corners: no C_UNIT line in the head of $spef"
+            error "scale_corners: no C_UNIT line in the head of $spef"
         }
     }
-    read_corners $spef
 }
 
 proc read_corners {spef} {
