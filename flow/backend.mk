@@ -50,7 +50,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.hash
 route: $(BUILD)/routed.odb
 
 # ================================================================== timing repair on the routed database
-ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco.hash: $(BUILD)/routed.odb FORCE
 	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS) ECO_USEFUL_SKEW=1)
@@ -63,7 +63,7 @@ eco: $(BUILD)/eco.odb
 
 # A second round on the first one's routed and extracted result, with
 # sizing and strong buffers only.
-ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco2.hash: $(BUILD)/eco.odb FORCE
 	@$(call hash_inputs,$(ECO2_INPUTS),eco2,THREADS=$(BACKEND_THREADS) ECO_USEFUL_SKEW=1)
@@ -82,7 +82,7 @@ eco2: $(BUILD)/eco2.odb
 # round took its setup from -0.131 to -0.001 ns in 22 minutes at four
 # threads. Every round also clocks earlier the registers that launch
 # failing paths, within their own inputs' slack (useful_skew.tcl).
-ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco3.hash: $(BUILD)/eco2.odb FORCE
 	@$(call hash_inputs,$(ECO3_INPUTS),eco3,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=0.1 ECO_USEFUL_SKEW=1)
@@ -140,25 +140,33 @@ gds: $(FINAL).gds
 # outline, pins, macros, grid and clock tree unchanged.
 ECO_BUILD  = $(dir $(BUILD))ztf_engine_eco
 # The rounds that the revision takes, in order; each reads the one before.
-ECO_ROUNDS ?= round1 round2
+ECO_ROUNDS ?= round1 round2 round3 round4
 ECO_FINAL  = $(ECO_BUILD)/6_final
 ECO_PERIOD = 7.246
 ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
              ECO_BUFFER_PERCENT=1
 
-$(ECO_BUILD)/round1.odb: $(FINAL).odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	rm -f $@
-	$(ECO_RUN) ECO_NAME=round1 ECO_SIZING_ONLY=1 INPUT=$(FINAL).odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round1.log
+ECO_SCRIPTS = flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl \
+              flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
-# Both rounds size and put strong buffers on slow routed nets only. On
-# run 11b's final database a first round with repair_design stopped with
-# RSZ-0074 (a net's global route reaches 2 of its 3 pins: the antenna
-# diodes of the last repair round join nets after their global route).
-# The second round works on the first one's routed and extracted wires.
-$(ECO_BUILD)/round2.odb: $(ECO_BUILD)/round1.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/eco.tcl $(SDC_FILE)
-	rm -f $@
-	$(ECO_RUN) ECO_NAME=round2 ECO_SIZING_ONLY=1 INPUT=$(ECO_BUILD)/round1.odb OUTPUT=$@ $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/round2.log
+# Every round sizes cells and puts strong buffers on slow routed nets
+# only. On run 11b's final database a first round with repair_design
+# stopped with RSZ-0074 (a net's global route reaches 2 of its 3 pins:
+# the antenna diodes of the last repair round join nets after their
+# global route). Each round works on the one before's routed and
+# extracted wires, and routes only the nets that it changes. The clock
+# tree is frozen, so no round clocks a register earlier.
+# eco_round(name,input)
+define eco_round
+$(ECO_BUILD)/$(1).odb: $(2) $(ECO_SCRIPTS)
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	rm -f $$@
+	$$(ECO_RUN) ECO_NAME=$(1) ECO_SIZING_ONLY=1 INPUT=$(2) OUTPUT=$$@ $$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/$(1).log
+endef
+$(eval $(call eco_round,round1,$(FINAL).odb))
+$(eval $(call eco_round,round2,$(ECO_BUILD)/round1.odb))
+$(eval $(call eco_round,round3,$(ECO_BUILD)/round2.odb))
+$(eval $(call eco_round,round4,$(ECO_BUILD)/round3.odb))
 
 # The final stage reads the last round that ECO_ROUNDS names.
 ECO_LAST = $(ECO_BUILD)/$(lastword $(ECO_ROUNDS)).odb

@@ -147,6 +147,18 @@ if {$sizing_only} {
             lappend slow_pins $line
         }
     }
+    # A pin slower than 0.5 ns on a path within 0.1 ns of failing gets
+    # one too. At 7.246 ns, on a database one round past run 12's third,
+    # sizing alone stopped at -0.113 ns with an o21ai_1 driving 36 fF of
+    # routed wire (0.57 ns slew, 0.51 ns delay) on the worst path.
+    set_max_transition 0.5 [current_design]
+    report_check_types -max_slew -violators -corner slow > $report_dir/${stage}_slow_pins_critical.txt
+    foreach line [split [exec cat $report_dir/${stage}_slow_pins_critical.txt] "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]
+            && [get_property [sta::find_pin $pin_name] slack_max] < 0.1} {
+            lappend slow_pins $line
+        }
+    }
     set_max_transition 100.0 [current_design]
 
     # This round's own routing moves a few loads over the kit's limits
