@@ -114,8 +114,17 @@ set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUF
 # own inputs allow it (useful_skew.tcl). The 133 MHz rounds do this; the
 # ECO revision keeps the frozen clock tree. The skew budget keeps 0.1 ns
 # of the 0.6 ns skew limit for the rounds' routing.
+# The same rounds give a clock sink far from its leaf buffer a buffer
+# of its own (far_sink_buffers, useful_skew.tcl).
 set skew_moves 0
+set far_sinks 0
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
+    set far_sinks [far_sink_buffers $report_dir/${stage}_far_sinks.txt 0.185 3.0]
+    puts "eco: $far_sinks far clock sinks buffered"
+    if {$far_sinks > 0} {
+        estimate_parasitics -placement
+        read_corners $before_spef
+    }
     set skew_moves [useful_skew $report_dir/${stage}_useful_skew.txt $setup_margin 0.5 50]
     puts "eco: $skew_moves registers clocked earlier"
     if {$skew_moves > 0} {
@@ -389,6 +398,7 @@ puts $summary [format "%-30s %10d" "nets on changed cells" $changed_nets]
 puts $summary [format "%-30s %10d" "hold cells resized" $hold_resized]
 puts $summary [format "%-30s %10d" "port buffers added" $port_buffers]
 puts $summary [format "%-30s %10d" "registers clocked earlier" $skew_moves]
+puts $summary [format "%-30s %10d" "far clock sinks buffered" $far_sinks]
 puts $summary [format "%-30s %10s" "nets routed again" "$taken_up ($route_mode)"]
 puts $summary [format "%-30s %10d" "antenna rounds" $antenna_rounds]
 close $summary

@@ -49,6 +49,17 @@ proc useful_skew_candidates {clock_iterm} {
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
             break
         }
+        # A net that already drives the Liberty fanout limit of 8 takes
+        # no more sinks (run 13, first try: four split nets came to 9).
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                incr loads
+            }
+        }
+        if {$loads >= 8} {
+            continue
+        }
         set pin [get_pins [$inst getName]/A]
         lappend result [list $net [get_property $pin arrival_max_rise]]
     }
@@ -138,4 +149,56 @@ proc useful_skew {report margin skew_budget max_moves} {
     puts $file "# $moved registers moved"
     close $file
     return $moved
+}
+
+# ================================================================== far sinks
+# The tree builder can leave a register on a leaf wire far longer than
+# its neighbours': on run 13's first try one register of a cloned gate's
+# tree sat 857 um from its leaf buffer, and its clock slew came to
+# 168.5 ps at the typical corner against the limit of 150. Such a sink
+# gets an sg13g2_buf_8 of its own beside it, fed by the long wire, so
+# that its clock pin sees the buffer's edge. Only sinks whose slow-corner
+# slew on the extracted wire exceeds the threshold and that lie farther
+# than 250 um from their leaf buffer are taken, and none whose clock
+# would then pass the insertion limit less 0.1 ns.
+proc far_sink_buffers {report slew_limit insertion_limit} {
+    set block [ord::get_db_block]
+    set file  [open $report w]
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $slew_limit} {
+            continue
+        }
+        set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set net   [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$distance <= 250.0 || $arrival + 0.1 > $insertion_limit - 0.1} {
+            puts $file [format "%-60s slew %.3f  %4.0f um  clock %.3f  not buffered" \
+                [get_full_name $pin] $slew $distance $arrival]
+            continue
+        }
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [list [get_full_name $pin]] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clk_far_sink_$count -net_name clk_far_sink_${count}_net
+        set new_net [$block findNet clk_far_sink_${count}_net]
+        if {$new_net ne "NULL"} {
+            $new_net setSigType CLOCK
+        }
+        lappend ::useful_skew_nets [$net getName] clk_far_sink_${count}_net
+        puts $file [format "%-60s slew %.3f  %4.0f um  clock %.3f  buffered" \
+            [get_full_name $pin] $slew $distance $arrival]
+    }
+    puts $file "# $count far sinks buffered"
+    close $file
+    return $count
 }
