@@ -119,7 +119,7 @@ set percent      [expr {[info exists ::env(ECO_BUFFER_PERCENT)] ? $::env(ECO_BUF
 set skew_moves 0
 set far_sinks 0
 if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW)} {
-    set far_sinks [far_sink_buffers $report_dir/${stage}_far_sinks.txt 0.185 3.0]
+    set far_sinks [far_sink_buffers $report_dir/${stage}_far_sinks.txt 0.185 3.0 clk_${stage}]
     puts "eco: $far_sinks far clock sinks buffered"
     if {$far_sinks > 0} {
         estimate_parasitics -placement

@@ -157,19 +157,20 @@ proc useful_skew {report margin skew_budget max_moves} {
 # tree sat 857 um from its leaf buffer, and its clock slew came to
 # 168.5 ps at the typical corner against the limit of 150. Such a sink
 # gets an sg13g2_buf_8 of its own beside it, fed by the long wire, so
-# that its clock pin sees the buffer's edge. Only sinks whose slow-corner
+# that its clock pin sees the buffer's edge. Sinks whose slow-corner
 # slew on the extracted wire exceeds the threshold and that lie farther
-# than 250 um from their leaf buffer are taken, and none whose clock
-# would then pass the insertion limit less 0.1 ns.
-proc far_sink_buffers {report slew_limit insertion_limit} {
+# than 250 um from their leaf buffer are taken, and every sink farther
+# than 500 um (that register's slew passed the threshold only after the
+# last round's antenna diodes joined its net); none whose clock would
+# then pass the insertion limit less 0.1 ns. Buffer names carry the
+# round's name: a second round that reused a first round's name stopped
+# with EST-0104 (run 13, second try).
+proc far_sink_buffers {report slew_limit insertion_limit prefix} {
     set block [ord::get_db_block]
     set file  [open $report w]
     set count 0
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
         set slew [get_property $pin slew_max]
-        if {$slew <= $slew_limit} {
-            continue
-        }
         set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set net   [$iterm getNet]
@@ -181,7 +182,11 @@ proc far_sink_buffers {report slew_limit insertion_limit} {
         lassign [[$driver getInst] getLocation] dx dy
         set distance [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]
         set arrival [get_property $pin arrival_max_rise]
-        if {$distance <= 250.0 || $arrival + 0.1 > $insertion_limit - 0.1} {
+        if {($distance <= 250.0 || ($slew <= $slew_limit && $distance <= 500.0))
+            || $arrival + 0.1 > $insertion_limit - 0.1} {
+            if {$slew <= $slew_limit && $distance <= 250.0} {
+                continue
+            }
             puts $file [format "%-60s slew %.3f  %4.0f um  clock %.3f  not buffered" \
                 [get_full_name $pin] $slew $distance $arrival]
             continue
@@ -189,12 +194,12 @@ proc far_sink_buffers {report slew_limit insertion_limit} {
         incr count
         insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [list [get_full_name $pin]] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name clk_far_sink_$count -net_name clk_far_sink_${count}_net
-        set new_net [$block findNet clk_far_sink_${count}_net]
+            -buffer_name ${prefix}_far_sink_$count -net_name ${prefix}_far_sink_${count}_net
+        set new_net [$block findNet ${prefix}_far_sink_${count}_net]
         if {$new_net ne "NULL"} {
             $new_net setSigType CLOCK
         }
-        lappend ::useful_skew_nets [$net getName] clk_far_sink_${count}_net
+        lappend ::useful_skew_nets [$net getName] ${prefix}_far_sink_${count}_net
         puts $file [format "%-60s slew %.3f  %4.0f um  clock %.3f  buffered" \
             [get_full_name $pin] $slew $distance $arrival]
     }
