@@ -172,6 +172,11 @@ proc far_sink_buffers {report slew_limit insertion_limit prefix} {
     foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
         set slew [get_property $pin slew_max]
         set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        # An SRAM's origin lies hundreds of um from its clock pin, and its
+        # clock is balanced on purpose: macros are left out.
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
         set net   [$iterm getNet]
         set driver [$net getFirstOutput]
