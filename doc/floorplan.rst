@@ -425,7 +425,12 @@ earlier, up their own branch through clock buffers and delay cells
 only, within their own inputs' setup slack and no earlier than the
 latest clock sink less 0.5 ns (``flow/scripts/useful_skew.tcl``; the
 5% OCV derate costs a path about a tenth of its unshared clock path,
-and the balance chains make that path long). Every logic cell whose
+and the balance chains make that path long). A useful-skew move never
+puts a ninth sink on a net (the Liberty fanout limit). A register clock
+pin whose slow-corner slew exceeds 0.185 ns and that lies over 250 um
+from its leaf buffer, or any register clock pin over 500 um from it,
+gets an ``sg13g2_buf_8`` of its own beside it: the tree builder left
+one register of a cloned gate 857 um from its leaf buffer. Every logic cell whose
 output then misses the slew or capacitance limit gets an
 ``sg13g2_buf_8`` beside it: such a net runs round an SRAM, far longer
 than its Steiner tree, and the repair, which plans buffers on that tree,

@@ -190,7 +190,7 @@ The measured figures are given in the following table (slow corner, the
 project's clock report on the flow's own extraction). Run 9's tree missed
 both limits because of one late gated branch in the capture channel.
 Trial G, run 9's flow with the stream pins moved, meets the insertion
-limit and misses the skew limit. Runs 11, 11b and 12 were read at the
+limit and misses the skew limit. Runs 11, 11b, 12 and 13 were read at the
 slow corner with sign-off's capacitance scale. The 138 MHz revision's ECO round
 keeps the tree, so its figures are not given separately; they were not
 measured on its database.
@@ -203,12 +203,17 @@ Revision     Run      Insertion (ns)      Skew (ns)           Earliest SRAM pin
 133 MHz      11       2.784               0.649               0.337 ns early
 133 MHz      11b      2.793               0.652               0.341 ns early
 133 MHz      12       2.900               0.430               0.178 ns early
+133 MHz      13       2.905               0.473               0.166 ns early
 ===========  =======  ==================  ==================  =================
 
 Run 11b keeps run 11's tree and is the database that passed sign-off.
 Run 12's tree (leaf buffers sized by slew, finer balance chains) meets
 all three limits, but that run missed setup by 0.131 ns
-(``runs/route_run12.rst``), so its tree is not the delivered one.
+(``runs/route_run12.rst``). Run 13 builds the same tree; its repair
+rounds clock a few registers earlier within their own branch and give
+three far registers a buffer of their own, and it still meets all three
+limits, but it misses setup by 0.026 ns (``runs/route_run13.rst``). So
+the delivered tree is still run 11b's.
 
 The ``pclk`` tree of run 11b reaches its 93 registers in 0.566 to
 0.574 ns.

@@ -122,7 +122,11 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 # array, which the merge must accept.
 SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(FINAL).gds: $(FINAL).def $(BUILD)/klayout.lyt
+# The GDS also depends on the database itself: the DEF is written by the
+# final stage's recipe without a rule of its own, so make keeps its old
+# date, and in run 13 a GDS of an earlier try was kept beside a new
+# database (sign-off's LVS then found 3,220 cells moved).
+$(FINAL).gds: $(FINAL).odb $(FINAL).def $(BUILD)/klayout.lyt
 	rm -f $@
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' timeout $(TIMEOUT) klayout -zz -rd design_name=ztf_engine \
 	    -rd in_def=$(FINAL).def \
@@ -177,7 +181,7 @@ $(ECO_FINAL).odb: $(ECO_LAST) flow/scripts/parasitics.tcl flow/scripts/finish.tc
 
 $(ECO_FINAL).def: $(ECO_FINAL).odb
 
-$(ECO_FINAL).gds: $(ECO_FINAL).def $(BUILD)/klayout.lyt
+$(ECO_FINAL).gds: $(ECO_FINAL).odb $(ECO_FINAL).def $(BUILD)/klayout.lyt
 	rm -f $@
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' timeout $(TIMEOUT) klayout -zz -rd design_name=ztf_engine \
 	    -rd in_def=$(ECO_FINAL).def \
