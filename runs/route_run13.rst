@@ -201,7 +201,11 @@ Own checks on run 13 (clean clone): the clock report passes every limit
 the registers' mean; ``pclk`` 0.524 to 0.590 ns); ``make xcheck``,
 ``make resets`` and ``make mutant-proof`` pass on the frozen RTL.
 The scan shift on run 13's final netlist passes (all eight chains, 1,084
-or 1,085 flip-flops a ``clk`` chain, 93 on ``pclk``).
+or 1,085 flip-flops a ``clk`` chain, 93 on ``pclk``). ``make views-base``
+built the views of run 13 and read them back: the model matches the
+block within 1.6 ps over 466 port checks at each corner, and every port
+meets its budget (least setup margin 0.189 ns at ``rd_ready``, least
+hold margin 0.042 ns at ``seg_frame``, fast corner).
 
 A first sign-off run on run 13 (ten cores, started as soon as ``make
 gds`` ended) failed slack by 0.026 ns on two endpoints, as the flow did,
@@ -218,7 +222,9 @@ run that passed). The GDS now also depends on the database in
 The stricter antenna deck on the first try's GDS (18 minutes) marked
 three nets without a diode, with cumulative ratios 200.1, 200.6 and
 200.9 (near x = 1,544, y = 213 um; x = 2,160, y = 1,118 um; x = 248,
-y = 1,241 um): over the kit's 200, within the allowance of 220.
+y = 1,241 um): over the kit's 200, within the allowance of 220. On run
+13's GDS (21 minutes) it marked the same three and a fourth near
+x = 576, y = 1,222 um at 200.6, all within 220.
 
 7 ECO Revision
 ==============

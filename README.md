@@ -47,7 +47,7 @@ setup by 0.026 ns in the flow, on the fitter's `stage_valid[3]` path.
 | Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 13: 2.905, 0.473, 0.166 ns, met; run 11b: 2.793 ns, and 0.652 and 0.341 ns missed | 956f518, run 13; bcb1ad4, run 11b (`make clock-report`) |
 | Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
 | Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
-| Stricter antenna deck | ratio up to 220 | run 13a's GDS: 3 nets without a diode at 200.1, 200.6 and 200.9, within 220; run 11b's GDS: one net at 221.1 (over by 0.5%) | a1dd53e, run 13a GDS; bcb1ad4, run 11b GDS |
+| Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; run 11b's GDS: one net at 221.1 (over by 0.5%) | 956f518, run 13 GDS; bcb1ad4, run 11b GDS |
 | Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.161%, VDD 0.076%; current density at most 60.5% of the limit | bcb1ad4, run 11b sign-off (ir), `make current` |
 | Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
 | Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (run 11b, `make clock-power`); 47.44 mW (run 13a, sized leaf buffers) | bcb1ad4, run 11b; a1dd53e, run 13a sign-off |
