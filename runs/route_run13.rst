@@ -219,6 +219,23 @@ cores, without ``--record``, since ``runs/signoff.csv`` keeps the last
 run that passed). The GDS now also depends on the database in
 ``flow/backend.mk``.
 
+The whole sign-off run on run 13 (48 minutes, 47 of them the kit's DRC)
+gave SIGNOFF FAIL with 28 checks passed and two failed:
+
+- ``slack``: setup -0.026043 ns at the slow corner in func mode, two of
+  16,577 endpoints (0.031 ns in all), ``u_fitter.stage_valid[3]`` into
+  ``u_fitter.s3_sum[10]``; hold +0.029 ns. Equal to the flow's figure.
+- ``record``: the figures differ from run 11b's in ``runs/signoff.csv``
+  (power 47.45 against 49.17 mW, excepted endpoints 15,058 against
+  15,080), since run 13 is another database.
+
+Everything else passed: electrical (19 of 19), clocks (clock slew
+125.9 ps at the typical corner), DRC, LVS, antennas, IR drop (1.216%),
+power (47.45 mW, of which the clock network 23.70 mW against 25.44 mW
+on run 11b), equivalence, gate-level runs, bench, coverage and mutants.
+On its report, ``make current`` passes, and ``make targets`` passes all
+but utilization (58.2%).
+
 The stricter antenna deck on the first try's GDS (18 minutes) marked
 three nets without a diode, with cumulative ratios 200.1, 200.6 and
 200.9 (near x = 1,544, y = 213 um; x = 2,160, y = 1,118 um; x = 248,

@@ -30,7 +30,7 @@ Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um
 11b   bcb1ad4  repair, GDS +0.001  0       +0.028  \-        0          2,212,204   route_run12.rst
 12    bcb1ad4  route, GDS  -0.131  -1.02   +0.019  0         \-         2,192,169   route_run12.rst
 13a   a1dd53e  repair, GDS +0.026  0       +0.034  \-        0          2,190,984   route_run13.rst
-13    956f518  repair, GDS -0.026  -0.03   +0.029  \-        \-         2,191,538   route_run13.rst
+13    956f518  repair, GDS -0.026  -0.03   +0.029  \-        0          2,191,538   route_run13.rst
 ====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -80,4 +80,5 @@ figures are the sign-off command's, from a run that failed the fanout
 of four clock nets and the clock slew of one register, both mended in
 the commits that followed. Run 13 is commit 956f518 from the repair
 stage on the same routed database; its figures are the flow's final
-stage.
+stage, which equal the sign-off run's (SIGNOFF FAIL on setup and the
+record only; DRC pass).

@@ -26,7 +26,9 @@ registers that launch failing paths. Its first try (commit a1dd53e) met
 setup and hold at sign-off (+0.026 / +0.034 ns) but failed the fanout of
 four clock nets and the slew of one clock pin, which its own moves and a
 far sink of the tree caused; with both mended (commit 956f518) it misses
-setup by 0.026 ns in the flow, on the fitter's `stage_valid[3]` path.
+setup by 0.026 ns on two endpoints of the fitter's `stage_valid[3]` path,
+in the flow and at sign-off, where every other check passed (SIGNOFF
+FAIL: slack, and the record of run 11b's figures).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -38,21 +40,21 @@ setup by 0.026 ns in the flow, on the fitter's `stage_valid[3]` path.
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | bcb1ad4, run 11b sign-off (mutants); 956f518, `make mutant-proof` in run 13's clean clone |
 | Reset hazard check (own) | pass | pass | 956f518, `make resets` in run 13's clean clone |
 | Scan shift on the final netlist, four-state run (own) | pass | pass (run 13's final netlist; run 11b), pass (`make xcheck` at 956f518) | 956f518, run 13; bcb1ad4, run 11b |
-| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.2% (run 13a sign-off), 58.8% (run 11b), missed; 1.49 | a1dd53e, run 13a; bcb1ad4, run 11b (`make targets`) |
+| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.2% (run 13), 58.8% (run 11b), missed; 1.49 | 956f518, run 13; bcb1ad4, run 11b (`make targets`) |
 | Die area | at most 3,885,200 um2 | 3,885,146 um2 | bcb1ad4, run 11b sign-off (goals) |
 | Routed setup WNS, slow corner, 7.519 ns | 0 | run 11b: +0.001 ns (flow and sign-off); run 13: -0.026 ns (flow), missed; run 13a: +0.026 ns (sign-off) | bcb1ad4, run 11b; 956f518, run 13; a1dd53e, run 13a |
 | Hold WNS, func and shift, every corner | 0 | met, +0.028 ns worst (run 11b sign-off); +0.029 ns fast corner (run 13, flow) | bcb1ad4, run 11b; 956f518, run 13 |
 | Routed setup WNS at 7.246 ns before the ECO | reported | -0.299 ns (TNS -7.15 ns) on run 13; -0.272 ns on run 11b | 956f518, run 13 final stage |
-| Clock pin slew, typical corner | 150 ps | 140.4 ps | bcb1ad4, run 11b sign-off (clocks) |
+| Clock pin slew, typical corner | 150 ps | 140.4 ps (run 11b); 125.9 ps (run 13) | bcb1ad4, run 11b sign-off; 956f518, run 13 sign-off (clocks) |
 | Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 13: 2.905, 0.473, 0.166 ns, met; run 11b: 2.793 ns, and 0.652 and 0.341 ns missed | 956f518, run 13; bcb1ad4, run 11b (`make clock-report`) |
 | Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
 | Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
 | Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; run 11b's GDS: one net at 221.1 (over by 0.5%) | 956f518, run 13 GDS; bcb1ad4, run 11b GDS |
-| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.161%, VDD 0.076%; current density at most 60.5% of the limit | bcb1ad4, run 11b sign-off (ir), `make current` |
+| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.161%, VDD 0.076% (run 11b); worst 1.216% (run 13); current density within the kit's limits | bcb1ad4, run 11b; 956f518, run 13 sign-off (ir), `make current` |
 | Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
-| Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (run 11b, `make clock-power`); 47.44 mW (run 13a, sized leaf buffers) | bcb1ad4, run 11b; a1dd53e, run 13a sign-off |
-| LVS | clean | pass | bcb1ad4, run 11b sign-off |
-| DRC (kit deck) | clean | pass (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b sign-off |
+| Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (run 11b); 47.45 mW, clock network 23.70 mW (run 13, sized leaf buffers) | bcb1ad4, run 11b; 956f518, run 13 sign-off (`make clock-power`) |
+| LVS | clean | pass (runs 11b and 13) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
+| DRC (kit deck) | clean | pass, runs 11b and 13 (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
 | ECO revision at 138 MHz | passes sign-off within 4% | not signed off: two sizing rounds on run 11b took 7.246 ns from -0.272 to -0.160 ns with 0.18% of the frozen cells added or moved; four rounds that route only their changes reached -0.082 ns on a copy of run 12's database; not run on run 13 (`runs/route_run13.rst`, sections 3 and 7) | 36f470b, run 11b; a1dd53e, trials |
 | CI time | about 20 minutes | 25.6 minutes (1,536 s), missed | 262f302, CI |
 
@@ -60,7 +62,7 @@ Run 11b is signed off at 133 MHz; the project as a whole is not: the
 committed flow from a clean checkout gives run 13, which misses setup by
 0.026 ns, the 138 MHz revision is not signed off, the target check
 misses utilization, and CI misses its 20 minutes. `runs/route_run13.rst`
-gives the causes, the attempts and the next steps.
+gives the causes, the attempts and the next steps, and `runs/run13_signoff_excerpt.txt` the sign-off run's verdicts.
 
 The RTL is frozen at commit a2445b4 (specification, section 10); a later
 RTL change needs a reason from a report, a review finding or a failing
