@@ -425,8 +425,35 @@ module ztf_fitter #(
     .gated_clk (gated_clk_product)
   );
 
+  // The coefficient select is stage_valid[3] taken again behind the product
+  // gate, so that it shares its clock path with the product registers that
+  // its sixty multiplexers feed, and drives nothing else. It equals
+  // stage_valid[3] in every cycle in which the gate's enable is high, which
+  // are the only cycles whose products are loaded: after a cycle with the
+  // enable high it took stage_valid[2] at the edge, as stage_valid[3] did;
+  // after a cycle with the enable low, stage_valid[3] is low, and the last
+  // value taken was a low stage_valid[2] (a high one raises stage_valid[3]
+  // and so the enable in the cycle after), or the reset value. The
+  // assertion below checks this in every simulation of the RTL.
+  logic coefficient_select;
+
+  always_ff @(posedge gated_clk_product or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_select <= 1'b0;
+    end else begin
+      coefficient_select <= stage_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (|stage_valid[5:2])) begin
+      assert (coefficient_select == stage_valid[3])
+        else $error("fitter: coefficient_select differs from stage_valid[3] while the product gate is enabled");
+    end
+  end
+
   for (genvar j = 0; j < 6; j++) begin : gen_coefficient
-    assign coefficient[j] = stage_valid[3] ? cf1_word[10*j+9:10*j] : cf0_word[10*j+9:10*j];
+    assign coefficient[j] = coefficient_select ? cf1_word[10*j+9:10*j] : cf0_word[10*j+9:10*j];
   end
 
   ztf_fit_dot u_dot (
