@@ -620,3 +620,33 @@ are smaller than the spread that the load causes.
 CI can come near 20 minutes only when placement itself is shorter,
 because synthesis and placement alone take about 30 minutes at this load.
 No check was moved out of CI.
+
+11 RTL Assertion
+================
+
+The fitter's coefficient select (``coefficient_select``) is the stage
+valid bit ``stage_valid[3]`` taken a second time behind the product clock
+gate, so that it shares its clock path with the product registers that
+its sixty multiplexers feed (commit d8858e4; every failing path of runs
+12 and 13 launched at ``stage_valid[3]``). The two registers differ in
+cycles in which the gate's enable (``|stage_valid[5:2]``) is low, and no
+product register loads then. The comment above the register in
+``rtl/ztf_fitter.sv`` gives the argument, and an immediate assertion in
+the same file checks at every rising ``clk`` edge out of reset that the
+two are equal while the enable is high. It runs in every RTL simulation:
+the ten bench runs, the coverage runs and the own scripts that simulate
+the RTL. Synthesis removes it (``chformal -remove``), and the mutants are
+drawn from the RTL without assertions.
+
+The assertion was seen to fail once on a bad input: with the register
+fed from ``stage_valid[1]`` in a scratch copy of the repository, all ten
+bench runs of ``signoff run --only design,bench`` failed, each on the
+assertion:
+
+.. code-block:: text
+
+   [62848000] %Error: ztf_fitter.sv:451: Assertion failed in ztf_engine_tb.dut.u_fitter:
+     fitter: coefficient_select differs from stage_valid[3] while the product gate is enabled
+
+With the register as committed, the same check passed all ten runs
+(event spacing 24 cycles, latency 88 cycles).

@@ -56,12 +56,12 @@ FAIL: slack, and the record of run 11b's figures).
 | LVS | clean | pass (runs 11b and 13) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
 | DRC (kit deck) | clean | pass, runs 11b and 13 (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
 | ECO revision at 138 MHz | passes sign-off within 4% | not signed off: two sizing rounds on run 11b took 7.246 ns from -0.272 to -0.160 ns with 0.18% of the frozen cells added or moved; four rounds that route only their changes reached -0.082 ns on a copy of run 12's database; not run on run 13 (`runs/route_run13.rst`, sections 3 and 7) | 36f470b, run 11b; a1dd53e, trials |
-| CI time | about 20 minutes | 25.6 minutes (1,536 s), missed | 262f302, CI |
+| CI time | about 20 minutes | 19.6 minutes (1,176 s) | 8315074, CI |
 
 Run 11b is signed off at 133 MHz; the project as a whole is not: the
 committed flow from a clean checkout gives run 13, which misses setup by
-0.026 ns, the 138 MHz revision is not signed off, the target check
-misses utilization, and CI misses its 20 minutes. `runs/route_run13.rst`
+0.026 ns, the 138 MHz revision is not signed off, and the target check
+misses utilization. `runs/route_run13.rst`
 gives the causes, the attempts and the next steps, and `runs/run13_signoff_excerpt.txt` the sign-off run's verdicts.
 
 The RTL is frozen at commit a2445b4 (specification, section 10); a later
@@ -99,7 +99,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation, the four-state run and the reset hazard check,
 and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. It took
-26 minutes (1,536 s) in CI at commit 262f302, and 32 minutes in a
+19.6 minutes (1,176 s) in CI at commit 8315074, 26 minutes (1,536 s) at
+commit 262f302, and 32 minutes in a
 clean clone with an empty HOME on this machine at commit 82244bd at a
 load average of 10 to 20 on 15 cores, where placement alone took 27 (`doc/verification.rst`,
 section 10). `make place` builds up to placement, `make gds` the
