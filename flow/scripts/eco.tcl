@@ -190,6 +190,7 @@ set detour_prefix [expr {$stage eq "eco" ? "eco_detour" : "${stage}_detour"}]
 set detour_buffers 0
 set detour_resized 0
 set detour_pins {}
+set detour_weak {}
 # Below the kit's limits only a pin near a setup miss is mended.
 foreach line [concat [split [exec cat $violators] "\n"] $slow_pins] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
@@ -223,9 +224,11 @@ foreach line [concat [split [exec cat $violators] "\n"] $slow_pins] {
     }
     # The placement stage's fanout buffers are mostly the smallest size,
     # which was enough on the Steiner estimate but not on the routed wire.
+    # They are resized after the loop: a resize marks its net's parasitics
+    # stale, and the next insert_buffer then stops with EST-0104 (run 14's
+    # second round).
     if {[regexp {^sg13g2_buf_(1|2|4)$} $master]} {
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-        incr detour_resized
+        lappend detour_weak $inst
         continue
     }
     if {[string match sg13g2_buf_* $master]} {
@@ -236,6 +239,14 @@ foreach line [concat [split [exec cat $violators] "\n"] $slow_pins] {
         -location [list [regions_micron $x] [regions_micron $y]] \
         -buffer_name ${detour_prefix}_$detour_buffers -net_name ${detour_prefix}_net_$detour_buffers
     incr detour_buffers
+}
+foreach inst $detour_weak {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr detour_resized
+}
+if {$detour_resized > 0} {
+    estimate_parasitics -placement
+    read_corners $before_spef
 }
 puts "eco: $detour_buffers strong buffers on long routed nets, $detour_resized buffers made strong"
 
