@@ -449,7 +449,7 @@ W              12
 10 RTL Freeze
 =============
 
-The RTL (``rtl/``) is frozen at commit ``a2445b4``. It was first frozen
+The RTL (``rtl/``) is frozen at commit ``d8858e4``. It was first frozen
 at commit ``fa8fcab`` after the first full pass (runs 6 and 8), whose
 worst setup path starts at a weak multiplexer cell that placement repair
 leaves driving a long net and whose hold misses come from clock skew, both
@@ -463,3 +463,15 @@ exclusion, and the mutant draw passes with 26 of 30 and 20 of 20 caught
 ``e5fce32``). A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and
 the commit that makes it gives that reason.
+
+Commit ``d8858e4`` made the one change since. Every failing setup path of
+runs 12 and 13 (run records of runs 13 and 14) launched at the fitter's
+stage valid bit ``stage_valid[3]``, which selects the coefficient word
+for the third stage's products; its clock path shared only the tap with
+that of the product registers. The select is now a register of its own
+behind the product clock gate (``coefficient_select``), equal to
+``stage_valid[3]`` in every cycle whose products are loaded, with an
+assertion in the RTL that checks it. Latency and throughput in cycles
+are unchanged, the benches cover 99.3% of the lines and 97.6% of the
+branches, and the mutant draw passes with 26 of 30 and 20 of 20 caught,
+with the same four survivors.

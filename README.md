@@ -64,7 +64,9 @@ committed flow from a clean checkout gives run 13, which misses setup by
 misses utilization. `runs/route_run13.rst`
 gives the causes, the attempts and the next steps, and `runs/run13_signoff_excerpt.txt` the sign-off run's verdicts.
 
-The RTL is frozen at commit a2445b4 (specification, section 10); a later
+The RTL is frozen at commit d8858e4 (specification, section 10), which
+moved the fitter's coefficient select behind the product clock gate
+because every failing path of runs 12 and 13 started there; a later
 RTL change needs a reason from a report, a review finding or a failing
 test. The die is 2,401.44 x 1,617.84 um (3,885,146 um2).
 
