@@ -31,6 +31,7 @@ Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um
 12    bcb1ad4  route, GDS  -0.131  -1.02   +0.019  0         \-         2,192,169   route_run12.rst
 13a   a1dd53e  repair, GDS +0.026  0       +0.034  \-        0          2,190,984   route_run13.rst
 13    956f518  repair, GDS -0.026  -0.03   +0.029  \-        0          2,191,538   route_run13.rst
+14    d514d7e  repair, GDS +0.108  0       +0.030  \-        running    2,192,771   route_run14.rst
 ====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -82,3 +83,10 @@ the commits that followed. Run 13 is commit 956f518 from the repair
 stage on the same routed database; its figures are the flow's final
 stage, which equal the sign-off run's (SIGNOFF FAIL on setup and the
 record only; DRC pass).
+
+Run 14 is ``make signoff`` in a clean clone of commit d8858e4 (the
+fitter's coefficient select behind the product gate), started again at
+commit d514d7e after its second repair round stopped
+(``runs/route_run14.rst``); make kept the stages up to the routed
+database. Its figures are the flow's final stage, which equal those of
+its sign-off run of the 133 MHz configuration.

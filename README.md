@@ -15,20 +15,16 @@ for 133 MHz with a 138 MHz timing-ECO revision.
 ## Targets and results
 
 The table holds each target of the specification against the latest
-measured figure, with the commit and run that gave it. Run 11b
-(`runs/route_run12.rst`) is still the one database that passed a whole
-`signoff run` of `signoff/ztf_engine.toml` (SIGNOFF PASS,
-`runs/signoff.csv`), and it was built stage by stage, not by the
-committed flow. Run 13 (`runs/route_run13.rst`) is the committed flow in
-a clean clone: placement and routing byte for byte those of run 12, then
-repair rounds that route only the nets they change and clock earlier the
-registers that launch failing paths. Its first try (commit a1dd53e) met
-setup and hold at sign-off (+0.026 / +0.034 ns) but failed the fanout of
-four clock nets and the slew of one clock pin, which its own moves and a
-far sink of the tree caused; with both mended (commit 956f518) it misses
-setup by 0.026 ns on two endpoints of the fitter's `stage_valid[3]` path,
-in the flow and at sign-off, where every other check passed (SIGNOFF
-FAIL: slack, and the record of run 11b's figures).
+measured figure, with the commit and run that gave it. Run 14
+(`runs/route_run14.rst`) is the committed flow from a clean clone with
+the fitter's coefficient select behind the product clock gate (commit
+d8858e4): every stage from synthesis, then repair rounds to +0.108 ns
+setup and +0.030 ns hold at 133 MHz. Its sign-off run of
+`signoff/ztf_engine.toml` (commit 9bfab98) passed every check that had
+ended when this table was written, with the kit's DRC and the checks after it still running, so its verdict is not yet known; the
+record of `runs/signoff.csv` still holds run 11b (the last run recorded
+with SIGNOFF PASS, built stage by stage). Run 14's own clock report
+misses skew by 17 ps, and its ECO revision misses 7.246 ns.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -36,26 +32,26 @@ FAIL: slack, and the record of run 11b's figures).
 | Frame-to-trigger latency | at most 96 cycles | 88 | bcb1ad4, run 11b sign-off (bench) |
 | Seed lanes | 4 to 8 | 5 | 3f634c4 |
 | Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,224 | bcb1ad4, run 11b sign-off (size) |
-| RTL line and branch coverage | at least 90% | 99.3% lines, 97.5% branches | bcb1ad4, run 11b sign-off (coverage) |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | bcb1ad4, run 11b sign-off (mutants); 956f518, `make mutant-proof` in run 13's clean clone |
-| Reset hazard check (own) | pass | pass | 956f518, `make resets` in run 13's clean clone |
+| RTL line and branch coverage | at least 90% | 99.3% lines, 97.6% branches | 9bfab98, run 14 sign-off (coverage) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20 (run 14 sign-off); the four survivors are proved equivalent by `scripts/mutant_proof.sh` | 9bfab98, run 14 sign-off (mutants); d8858e4, `make mutant-proof` |
+| Reset hazard check (own) | pass | pass | d8858e4, `make resets` |
 | Scan shift on the final netlist, four-state run (own) | pass | pass (run 13's final netlist; run 11b), pass (`make xcheck` at 956f518) | 956f518, run 13; bcb1ad4, run 11b |
 | Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.2% (run 13), 58.8% (run 11b), missed; 1.49 | 956f518, run 13; bcb1ad4, run 11b (`make targets`) |
 | Die area | at most 3,885,200 um2 | 3,885,146 um2 | bcb1ad4, run 11b sign-off (goals) |
-| Routed setup WNS, slow corner, 7.519 ns | 0 | run 11b: +0.001 ns (flow and sign-off); run 13: -0.026 ns (flow), missed; run 13a: +0.026 ns (sign-off) | bcb1ad4, run 11b; 956f518, run 13; a1dd53e, run 13a |
-| Hold WNS, func and shift, every corner | 0 | met, +0.028 ns worst (run 11b sign-off); +0.029 ns fast corner (run 13, flow) | bcb1ad4, run 11b; 956f518, run 13 |
-| Routed setup WNS at 7.246 ns before the ECO | reported | -0.299 ns (TNS -7.15 ns) on run 13; -0.272 ns on run 11b | 956f518, run 13 final stage |
+| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.108 ns (run 14, flow and sign-off); run 11b: +0.001 ns; run 13: -0.026 ns | d8858e4, run 14; bcb1ad4, run 11b; 956f518, run 13 |
+| Hold WNS, func and shift, every corner | 0 | met, +0.030 ns worst (run 14 sign-off, fast corner); +0.028 ns (run 11b) | 9bfab98, run 14; bcb1ad4, run 11b |
+| Routed setup WNS at 7.246 ns before the ECO | reported | -0.165 ns (TNS -2.59 ns) on run 14; -0.299 ns on run 13 | d514d7e, run 14 final stage |
 | Clock pin slew, typical corner | 150 ps | 140.4 ps (run 11b); 125.9 ps (run 13) | bcb1ad4, run 11b sign-off; 956f518, run 13 sign-off (clocks) |
-| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 13: 2.905, 0.473, 0.166 ns, met; run 11b: 2.793 ns, and 0.652 and 0.341 ns missed | 956f518, run 13; bcb1ad4, run 11b (`make clock-report`) |
+| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 14: 2.930 ns, 0.140 ns, met; skew 0.617 ns, missed (three registers on branch buffers); run 13: 2.905, 0.473, 0.166 ns, met | d514d7e, run 14; 956f518, run 13 |
 | Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
 | Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
 | Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; run 11b's GDS: one net at 221.1 (over by 0.5%) | 956f518, run 13 GDS; bcb1ad4, run 11b GDS |
-| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.161%, VDD 0.076% (run 11b); worst 1.216% (run 13); current density within the kit's limits | bcb1ad4, run 11b; 956f518, run 13 sign-off (ir), `make current` |
+| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.18%, VDD 0.08% (run 14); VSS 1.161%, VDD 0.076% (run 11b); current density within the kit's limits (run 11b) | 9bfab98, run 14 sign-off (ir); bcb1ad4, run 11b, `make current` |
 | Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
 | Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (run 11b); 47.45 mW, clock network 23.70 mW (run 13, sized leaf buffers) | bcb1ad4, run 11b; 956f518, run 13 sign-off (`make clock-power`) |
-| LVS | clean | pass (runs 11b and 13) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
+| LVS | clean | pass (runs 11b, 13 and 14) | 9bfab98, run 14 sign-off; bcb1ad4, run 11b |
 | DRC (kit deck) | clean | pass, runs 11b and 13 (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
-| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: two sizing rounds on run 11b took 7.246 ns from -0.272 to -0.160 ns with 0.18% of the frozen cells added or moved; four rounds that route only their changes reached -0.082 ns on a copy of run 12's database; not run on run 13 (`runs/route_run13.rst`, sections 3 and 7) | 36f470b, run 11b; a1dd53e, trials |
+| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: run 14's four rounds took 7.246 ns from -0.165 to -0.035 ns (round 3 lost 33 ps in routing); earlier, -0.160 ns on run 11b and -0.082 ns on a copy of run 12's database (`runs/route_run14.rst`, section 4) | d514d7e, run 14; 36f470b, run 11b |
 | CI time | about 20 minutes | 19.6 minutes (1,176 s) | 8315074, CI |
 
 Run 11b is signed off at 133 MHz; the project as a whole is not: the
