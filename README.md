@@ -10,7 +10,7 @@ buffers for a Level-1 accept, which streams eight events out on a 32-bit
 valid/ready port. It is one flat IHP SG13G2 block with 15 SRAM macros, built
 for 133 MHz with a 138 MHz timing-ECO revision.
 
-![Routed engine, run 11b: the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run11b.png)
+![Routed engine, run 14: the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run14.png)
 
 ## Targets and results
 
