@@ -121,7 +121,16 @@ sdc, gate-level runs (20 of 20), macros, power, routing, rtl, mutants,
 IR drop and LVS (14 of 14). Setup at the slow corner is +0.108 ns
 and hold at the fast corner +0.030 ns, equal to the flow's final stage;
 the IR drop reads 1.18% on VSS and 0.08% on VDD. The mutants are 26 of
-30 and 20 of 20, with the same four survivors. The kit's DRC, and the checks that follow it (goals, levels, faults, record), had not ended when this record was written, 66 minutes into the run; the verdict is therefore not yet known, and is not claimed here.
+30 and 20 of 20, with the same four survivors. The kit's DRC then passed too (3 of 3, 78 minutes at seven cores beside
+the rounds), and goals passed. The run ended SIGNOFF OPEN with 29 checks
+passed and only ``record`` open: one of its 17 items, the count of
+excepted endpoints (15,114 against run 11b's 15,080 in
+``runs/signoff.csv``), differs, under the pending row for the record.
+Its figures: power 48.43 mW on the workload (clock network 24.72 mW),
+clock slew 121.3 ps at the typical corner, clock latency 2.489 ns and
+sign-off's clock skew figure 0.587 ns (slow corner), cell area
+1,022,478 um2, 40,024 logic cells. Excerpt:
+``runs/run14_signoff_excerpt.txt``.
 
 The own clock report (``scripts/clock_report.tcl`` on the final database
 and its slow-corner extraction, run by hand) gives insertion 2.930 ns

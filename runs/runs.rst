@@ -31,7 +31,7 @@ Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um
 12    bcb1ad4  route, GDS  -0.131  -1.02   +0.019  0         \-         2,192,169   route_run12.rst
 13a   a1dd53e  repair, GDS +0.026  0       +0.034  \-        0          2,190,984   route_run13.rst
 13    956f518  repair, GDS -0.026  -0.03   +0.029  \-        0          2,191,538   route_run13.rst
-14    d514d7e  repair, GDS +0.108  0       +0.030  \-        running    2,192,771   route_run14.rst
+14    d514d7e  repair, GDS +0.108  0       +0.030  \-        0          2,192,771   route_run14.rst
 ====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with

@@ -20,11 +20,12 @@ measured figure, with the commit and run that gave it. Run 14
 the fitter's coefficient select behind the product clock gate (commit
 d8858e4): every stage from synthesis, then repair rounds to +0.108 ns
 setup and +0.030 ns hold at 133 MHz. Its sign-off run of
-`signoff/ztf_engine.toml` (commit 9bfab98) passed every check that had
-ended when this table was written, with the kit's DRC and the checks after it still running, so its verdict is not yet known; the
-record of `runs/signoff.csv` still holds run 11b (the last run recorded
-with SIGNOFF PASS, built stage by stage). Run 14's own clock report
-misses skew by 17 ps, and its ECO revision misses 7.246 ns.
+`signoff/ztf_engine.toml` (commit 9bfab98, without `--record`) gave
+SIGNOFF OPEN: 29 checks passed, DRC and LVS among them, and only the
+record was open, since `runs/signoff.csv` still holds run 11b (the last
+run recorded with SIGNOFF PASS, built stage by stage) and one of its 17
+figures differs. Run 14's own clock report misses skew by 17 ps, and
+its ECO revision misses 7.246 ns.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -41,16 +42,16 @@ misses skew by 17 ps, and its ECO revision misses 7.246 ns.
 | Routed setup WNS, slow corner, 7.519 ns | 0 | +0.108 ns (run 14, flow and sign-off); run 11b: +0.001 ns; run 13: -0.026 ns | d8858e4, run 14; bcb1ad4, run 11b; 956f518, run 13 |
 | Hold WNS, func and shift, every corner | 0 | met, +0.030 ns worst (run 14 sign-off, fast corner); +0.028 ns (run 11b) | 9bfab98, run 14; bcb1ad4, run 11b |
 | Routed setup WNS at 7.246 ns before the ECO | reported | -0.165 ns (TNS -2.59 ns) on run 14; -0.299 ns on run 13 | d514d7e, run 14 final stage |
-| Clock pin slew, typical corner | 150 ps | 140.4 ps (run 11b); 125.9 ps (run 13) | bcb1ad4, run 11b sign-off; 956f518, run 13 sign-off (clocks) |
+| Clock pin slew, typical corner | 150 ps | 121.3 ps (run 14); 140.4 ps (run 11b) | 9bfab98, run 14 sign-off (clocks) |
 | Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 14: 2.930 ns, 0.140 ns, met; skew 0.617 ns, missed (three registers on branch buffers); run 13: 2.905, 0.473, 0.166 ns, met | d514d7e, run 14; 956f518, run 13 |
 | Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
 | Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
 | Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; run 11b's GDS: one net at 221.1 (over by 0.5%) | 956f518, run 13 GDS; bcb1ad4, run 11b GDS |
 | Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.18%, VDD 0.08% (run 14); VSS 1.161%, VDD 0.076% (run 11b); current density within the kit's limits (run 11b) | 9bfab98, run 14 sign-off (ir); bcb1ad4, run 11b, `make current` |
 | Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
-| Power on the workload, typical corner | reported | 49.17 mW, of which the clock network 25.44 mW (run 11b); 47.45 mW, clock network 23.70 mW (run 13, sized leaf buffers) | bcb1ad4, run 11b; 956f518, run 13 sign-off (`make clock-power`) |
+| Power on the workload, typical corner | reported | 48.43 mW, of which the clock network 24.72 mW (run 14); 49.17 mW, clock 25.44 mW (run 11b) | 9bfab98, run 14 sign-off (power) |
 | LVS | clean | pass (runs 11b, 13 and 14) | 9bfab98, run 14 sign-off; bcb1ad4, run 11b |
-| DRC (kit deck) | clean | pass, runs 11b and 13 (862 rules; SRAMs as black boxes, density not checked) | bcb1ad4, run 11b; 956f518, run 13 sign-off |
+| DRC (kit deck) | clean | pass, runs 11b, 13 and 14 (SRAMs as black boxes, density not checked) | 9bfab98, run 14 sign-off; bcb1ad4, run 11b |
 | ECO revision at 138 MHz | passes sign-off within 4% | not signed off: run 14's four rounds took 7.246 ns from -0.165 to -0.035 ns (round 3 lost 33 ps in routing); earlier, -0.160 ns on run 11b and -0.082 ns on a copy of run 12's database (`runs/route_run14.rst`, section 4) | d514d7e, run 14; 36f470b, run 11b |
 | CI time | about 20 minutes | 19.6 minutes (1,176 s) | 8315074, CI |
 
