@@ -176,6 +176,26 @@ single cell, and routing its nets again cost 33 ps on that path: the
 detailed router also moves the neighbours of the nets it routes, so a
 round of a handful of cells can lose more than it gained.
 
+The added and moved cells come to 101 of the frozen database's 55,383
+standard cells (0.18% of the 4% allowed; fill, decap and antenna diodes
+left out), from ``flow/scripts/cell_list.tcl`` and
+``flow/scripts/eco_count.py`` run by hand on the clone's databases into
+a scratch folder, since ``make signoff`` does not build that report:
+
+.. code-block:: text
+
+   round         added  removed  resized    moved      total  percent
+   round1           81        0       24       15         96    0.17%
+   round2            4        0        2        1        101    0.18%
+   round3            0        0        1        0        101    0.18%
+   round4            0        0        0        0        101    0.18%
+
+``make signoff`` then built the views of both revisions and read them
+back: at each corner the Liberty model matches the block's own timing on
+its netlist and SPEF within 1.4 ps over 466 port checks (none outside
+0.010 ns), and every port meets its budget (least margin: hold at
+``seg_data[109]``, fast corner, 0.056 ns in both revisions).
+
 5 Area: Shared Ties and Smaller Reset Leaves
 ============================================
 
