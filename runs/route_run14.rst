@@ -194,7 +194,7 @@ a scratch folder, since ``make signoff`` does not build that report:
 back: at each corner the Liberty model matches the block's own timing on
 its netlist and SPEF within 1.4 ps over 466 port checks (none outside
 0.010 ns), and every port meets its budget (least margin: hold at
-``seg_data[109]``, fast corner, 0.056 ns in both revisions).
+``seg_data[109]``, fast corner, 0.056 ns; 0.057 ns in the revision).
 
 5 Area: Shared Ties and Smaller Reset Leaves
 ============================================
