@@ -196,6 +196,14 @@ its netlist and SPEF within 1.4 ps over 466 port checks (none outside
 0.010 ns), and every port meets its budget (least margin: hold at
 ``seg_data[109]``, fast corner, 0.056 ns; 0.057 ns in the revision).
 
+The sign-off run of ``signoff/ztf_engine_eco.toml`` in the same ``make
+signoff`` (commit 37414d1) failed ``power`` besides the open slack
+(-0.034812 ns on the one endpoint, equal to the flow): the workload ran
+``clk`` at 7.519 ns while the mode signs off 7.246 ns. Commit 5b6fce7
+gives ``[power]`` the workload ``test=workload +period_ns=7.246``; a run
+of that configuration with ``--only power`` on run 14's revision then
+passed (4 of 4 items, 50.99 mW).
+
 5 Area: Shared Ties and Smaller Reset Leaves
 ============================================
 
