@@ -204,6 +204,18 @@ gives ``[power]`` the workload ``test=workload +period_ns=7.246``; a run
 of that configuration with ``--only power`` on run 14's revision then
 passed (4 of 4 items, 50.99 mW).
 
+The sign-off run of ``signoff/ztf_engine.toml`` in the same ``make
+signoff`` (seven cores, ``--record``, ``signoff/pending`` of commit
+37414d1 with the ECO row alone) gave SIGNOFF PASS: 29 checks passed,
+none open, with the figures of section 3 (setup +0.107939 ns, hold
++0.030038 ns, power 48.43 mW); DRC took 77 minutes. ``runs/signoff.csv``
+takes its rows. The ECO configuration's run of the same ``make
+signoff`` also wrote rows for ``ztf_engine_eco``; they are left out of
+the committed file, since that run failed. Its ``ir`` check could not
+run for the same reason as ``power`` (the workload's power was not
+known) and was not run again after the fix. Excerpt:
+``runs/run14_make_signoff_excerpt.txt``.
+
 5 Area: Shared Ties and Smaller Reset Leaves
 ============================================
 

@@ -19,13 +19,17 @@ measured figure, with the commit and run that gave it. Run 14
 (`runs/route_run14.rst`) is the committed flow from a clean clone with
 the fitter's coefficient select behind the product clock gate (commit
 d8858e4): every stage from synthesis, then repair rounds to +0.108 ns
-setup and +0.030 ns hold at 133 MHz. Its sign-off run of
-`signoff/ztf_engine.toml` (commit 9bfab98, without `--record`) gave
-SIGNOFF OPEN: 29 checks passed, DRC and LVS among them, and only the
-record was open, since `runs/signoff.csv` still holds run 11b (the last
-run recorded with SIGNOFF PASS, built stage by stage) and one of its 17
-figures differs. Run 14's own clock report misses skew by 17 ps, and
-its ECO revision misses 7.246 ns.
+setup and +0.030 ns hold at 133 MHz. Its `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+(commits d8858e4 to 37414d1, one clean clone) gave **SIGNOFF PASS for
+`signoff/ztf_engine.toml`** (29 checks passed, DRC and LVS among them;
+`runs/signoff.csv` now holds its figures; excerpt
+`runs/run14_make_signoff_excerpt.txt`). The same run's
+`signoff/ztf_engine_eco.toml` failed: setup at 7.246 ns -0.034812 ns on
+one endpoint (open), and power and IR, because its workload ran at
+7.519 ns (configuration mended in commit 5b6fce7; power then passed
+with `--only power`, IR not run again). Run 14's own clock report
+misses skew by 17 ps, and the own checks after the sign-off runs had
+not ended when this was written. Release 1.0 is not reached.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
