@@ -216,6 +216,13 @@ run for the same reason as ``power`` (the workload's power was not
 known) and was not run again after the fix. Excerpt:
 ``runs/run14_make_signoff_excerpt.txt``.
 
+The own checks of ``make signoff`` that had ended when this record was
+written: the scan shift on run 14's final netlist, ``make xcheck``,
+``make resets`` and ``make current`` passed, ``make clock-power`` wrote
+its report, and ``make clock-report`` failed on the skew of 0.617 ns
+(above); ``make mutant-proof`` had proved two of the four survivors
+equivalent and was still running, and ``make targets`` had not run.
+
 5 Area: Shared Ties and Smaller Reset Leaves
 ============================================
 
