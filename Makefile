@@ -166,7 +166,10 @@ include flow/views.mk
 SIGNOFF_OUT     ?= build/signoff/ztf_engine
 ECO_SIGNOFF_OUT ?= build/signoff/ztf_engine_eco
 # The two configurations are judged side by side, each on seven cores;
-# the kit's DRC takes most of either run. SIGNOFF_ARGS=--record writes
+# the kit's DRC takes most of either run. The own checks of the RTL
+# (xcheck, resets, mutant-proof), which read no layout, run beside them
+# on the last core: in run 14 they ran after the sign-off runs, and the
+# mutant proofs had not ended when the session stopped. SIGNOFF_ARGS=--record writes
 # the figures of both runs to runs/signoff.csv.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_ARGS    ?=
@@ -175,19 +178,23 @@ SIGNOFF_ARGS    ?=
 
 signoff: $(FINAL).gds $(ECO_FINAL).gds
 	-$(MAKE) --no-print-directory views; echo $$? >$(BUILD)/signoff.status
+	rm -f $(BUILD)/signoff_rtl.status
 	(timeout $(TIMEOUT) signoff run signoff/ztf_engine.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	    >$(BUILD)/logs/signoff_base.log 2>&1; echo $$? >$(BUILD)/signoff_base.status) & \
 	(timeout $(TIMEOUT) signoff run signoff/ztf_engine_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 	    >$(BUILD)/logs/signoff_eco.log 2>&1; echo $$? >$(BUILD)/signoff_eco.status) & \
+	(for check in xcheck resets mutant-proof; do \
+	    $(MAKE) --no-print-directory $$check >$(BUILD)/logs/$$check.log 2>&1; echo $$? >>$(BUILD)/signoff_rtl.status; \
+	    tail -n 5 $(BUILD)/logs/$$check.log; done) & \
 	wait; tail -n 3 $(BUILD)/logs/signoff_base.log $(BUILD)/logs/signoff_eco.log; \
-	cat $(BUILD)/signoff_base.status $(BUILD)/signoff_eco.status >>$(BUILD)/signoff.status
+	{ cat $(BUILD)/signoff_base.status $(BUILD)/signoff_eco.status $(BUILD)/signoff_rtl.status || echo 1; } \
+	    >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL).odb; echo $$? >>$(BUILD)/signoff.status
-	-$(MAKE) --no-print-directory xcheck; echo $$? >>$(BUILD)/signoff.status
-	-$(MAKE) --no-print-directory resets; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(FINAL)_slow.spef; echo $$? >>$(BUILD)/signoff.status
+	-$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_FINAL).odb CLOCK_SPEF=$(ECO_FINAL)_slow.spef \
+	    REPORT_DIR=$(ECO_BUILD)/reports; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory current SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory clock-power SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
-	-$(MAKE) --no-print-directory mutant-proof; echo $$? >>$(BUILD)/signoff.status
 	-$(MAKE) --no-print-directory targets SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json ECO_REPORT=$(ECO_SIGNOFF_OUT)/report.json; echo $$? >>$(BUILD)/signoff.status
 	test "$$(sort -u $(BUILD)/signoff.status)" = 0
 

@@ -11,7 +11,7 @@ BACKEND_RUN      = THREADS=$(BACKEND_THREADS) BUILD=$(BUILD)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 FINAL        = $(BUILD)/6_final
 
-.PHONY: cts grt route eco eco2 eco3 final gds eco-revision
+.PHONY: cts grt route eco eco2 eco3 skew final gds eco-revision
 
 # ================================================================== clock tree
 CTS_INPUTS = $(BUILD)/placed.odb flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/regions.tcl flow/scripts/reset_tree.tcl $(SDC_FILE)
@@ -93,15 +93,30 @@ $(BUILD)/eco3.odb: $(STAMPS)/eco3.hash
 
 eco3: $(BUILD)/eco3.odb
 
-# ================================================================== final views
-FINAL_INPUTS = $(BUILD)/eco3.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
+# ================================================================== clock skew
+# A buffer ahead of each register that the tree clocks more than 0.55 ns
+# before the latest clock sink (early_sinks.tcl); only the new buffers'
+# clock nets are routed again.
+SKEW_INPUTS = $(BUILD)/eco3.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl flow/scripts/early_sinks.tcl $(SDC_FILE)
 
-$(STAMPS)/final.hash: $(BUILD)/eco3.odb FORCE
+$(STAMPS)/skew.hash: $(BUILD)/eco3.odb FORCE
+	@$(call hash_inputs,$(SKEW_INPUTS),skew,THREADS=$(BACKEND_THREADS) SKEW_TARGET=0.55)
+
+$(BUILD)/skew.odb: $(STAMPS)/skew.hash
+	rm -f $@
+	$(BACKEND_RUN) SKEW_TARGET=0.55 INPUT=$(BUILD)/eco3.odb OUTPUT=$@ $(OPENROAD) flow/scripts/early_sinks.tcl 2>&1 | tee $(BUILD)/logs/skew.log
+
+skew: $(BUILD)/skew.odb
+
+# ================================================================== final views
+FINAL_INPUTS = $(BUILD)/skew.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/finish.tcl $(SDC_FILE)
+
+$(STAMPS)/final.hash: $(BUILD)/skew.odb FORCE
 	@$(call hash_inputs,$(FINAL_INPUTS),final,THREADS=$(BACKEND_THREADS))
 
 $(FINAL).odb: $(STAMPS)/final.hash
 	rm -f $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef
-	$(BACKEND_RUN) INPUT=$(BUILD)/eco3.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
+	$(BACKEND_RUN) INPUT=$(BUILD)/skew.odb $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log
 
 $(FINAL).def: $(FINAL).odb
 
@@ -147,8 +162,13 @@ ECO_BUILD  = $(dir $(BUILD))ztf_engine_eco
 ECO_ROUNDS ?= round1 round2 round3 round4
 ECO_FINAL  = $(ECO_BUILD)/6_final
 ECO_PERIOD = 7.246
+# The rounds repair setup to a margin of 0.1 ns. With 0.03 ns, run 14's
+# rounds reached +0.033 ns on the repair's own estimate of the changed
+# nets, and routing those nets then lost 0.053 to 0.086 ns (rounds 2 and
+# 3 ended at -0.020 and -0.053 ns); the 133 MHz third round repairs to
+# the same 0.1 ns.
 ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports ZTF_CLK_PERIOD=$(ECO_PERIOD) \
-             ECO_BUFFER_PERCENT=1
+             ECO_BUFFER_PERCENT=1 ECO_SETUP_MARGIN=0.1
 
 ECO_SCRIPTS = flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl \
               flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
