@@ -386,18 +386,22 @@ targets       ``SIGNOFF_REPORT`` (default
               and ``ECO_REPORT`` when set
 ============  ===============================================================
 
-``make signoff`` builds both revisions to GDS, runs the sign-off command
-on each (``signoff/ztf_engine.toml`` and ``signoff/ztf_engine_eco.toml``)
-and then each of these five (the scan shift and the clock report on the
-133 MHz final database, the clock report with the flow's extraction,
-``6_final.spef``, and the target check with the ECO revision's report).
-It runs all of them even when one fails, and fails when any did. On run 9
-the scan shift, the four-state run and the reset hazard check passed,
-and the clock report and the target check failed (utilization 58.5%,
-insertion 3.741 ns, skew 1.770 ns, SRAMs 0.320 ns early;
-``runs/route_run9.rst``). The ECO revision's sign-off and the target
-check's ECO line have not run yet, and the run was made stage by stage,
-not as one ``make signoff``.
+``make signoff`` builds both revisions to GDS and their views, then runs
+the sign-off command on each (``signoff/ztf_engine.toml`` and
+``signoff/ztf_engine_eco.toml``, seven cores each) and, beside them on
+the last core, the checks that read no layout (``xcheck``, ``resets``
+and ``mutant-proof``). After those it runs the scan shift on the 133 MHz
+final netlist, the clock report on each revision's final database with
+its slow-corner extraction (``6_final_slow.spef``; the ECO revision's
+report goes to its own ``reports/``), the current check and the clock
+power report on the 133 MHz sign-off run, and the target check with
+the ECO revision's report. It runs all of them even when one fails,
+and fails when any did. Run 9 was made stage by stage: the scan shift,
+the four-state run and the reset hazard check passed, and the clock
+report and the target check failed (utilization 58.5%, insertion
+3.741 ns, skew 1.770 ns, SRAMs 0.320 ns early; ``runs/route_run9.rst``).
+Runs 14 and 15 are whole ``make signoff`` runs; their records give
+each check's verdict.
 
 8 Mutants
 =========
