@@ -111,10 +111,11 @@ SPEF under the same terms at each corner, and the worst slack of each port
 and check is compared. The step fails when a difference exceeds 10 ps or a
 port is timed on one side only.
 
-The largest differences on run 11b's final database, the one that passed
-sign-off, are given in the following table (the trial G database of
-run 9's record read up to 7.4 ps). The largest of all are on clock to
-output.
+The largest differences on run 15's final databases are given in the
+following table; the 133 MHz revision and the 138 MHz revision read the
+same figures (466 port checks at each corner, none outside 0.010 ns;
+run 11b's read the same, and the trial G database of run 9's record up
+to 7.4 ps). The largest of all are on clock to output.
 
 ======  ==============  =============  =============  ===========
 Corner  Input setup     Input hold     Output max     Output min
@@ -187,13 +188,12 @@ pin must be at most 3.0 ns, with a skew of at most 0.6 ns at the slow
 corner, so that both engines of an ASIC can be balanced from one root.
 
 The measured figures are given in the following table (slow corner, the
-project's clock report on the flow's own extraction). Run 9's tree missed
-both limits because of one late gated branch in the capture channel.
-Trial G, run 9's flow with the stream pins moved, meets the insertion
-limit and misses the skew limit. Runs 11, 11b, 12 and 13 were read at the
-slow corner with sign-off's capacitance scale. The 138 MHz revision's ECO round
-keeps the tree, so its figures are not given separately; they were not
-measured on its database.
+project's clock report, ``scripts/clock_report.tcl``, on each final
+database with its slow-corner extraction). Run 9's tree missed both
+limits because of one late gated branch in the capture channel. Trial
+G, run 9's flow with the stream pins moved, meets the insertion limit
+and misses the skew limit. Runs 11 to 15 were read with sign-off's
+capacitance scale.
 
 ===========  =======  ==================  ==================  =================
 Revision     Run      Insertion (ns)      Skew (ns)           Earliest SRAM pin
@@ -204,22 +204,31 @@ Revision     Run      Insertion (ns)      Skew (ns)           Earliest SRAM pin
 133 MHz      11b      2.793               0.652               0.341 ns early
 133 MHz      12       2.900               0.430               0.178 ns early
 133 MHz      13       2.905               0.473               0.166 ns early
+133 MHz      14       2.930               0.617               0.140 ns early
+133 MHz      15       2.930               0.504               0.140 ns early
+138 MHz      15       2.930               0.504               0.142 ns early
 ===========  =======  ==================  ==================  =================
 
-Run 11b keeps run 11's tree and is the database that passed sign-off.
-Run 12's tree (leaf buffers sized by slew, finer balance chains) meets
-all three limits, but that run missed setup by 0.131 ns
-(``runs/route_run12.rst``). Run 13 builds the same tree; its repair
-rounds clock a few registers earlier within their own branch and give
-three far registers a buffer of their own, and it still meets all three
-limits, but it misses setup by 0.026 ns (``runs/route_run13.rst``). So
-the delivered tree is still run 11b's.
+Run 14's tree left three registers of the west tap on branch buffers,
+clocked 0.09 ns before every other sink, and missed the skew limit by
+17 ps. Run 15 is run 14 with the clock skew stage
+(``flow/scripts/early_sinks.tcl``), which gives each register clocked
+more than 0.55 ns before the latest sink a buffer of its own on the
+routed database: three buffers, and the earliest register moves from
+2.313 to 2.426 ns (``runs/route_run15.rst``). The latest sinks are the
+readout's ``low_captured`` registers behind their clock gate.
 
-The ``pclk`` tree of run 11b reaches its 93 registers in 0.566 to
-0.574 ns.
+The ECO revision's rounds do not change the clock tree; ``make
+signoff`` reads the clock report on the revision's own final database as
+well, and it gives the 133 MHz figures within 2 ps
+(``runs/route_run15.rst``). Both engines of a chip can therefore be
+balanced to the same tree. The figures above are late arrivals with the
+5% late derate of the constraints; sign-off's mean register clock
+arrival at the slow corner is 2.489 ns in both revisions, which times
+1.05 gives the report's mean of 2.613 ns.
 
-The ECO rounds do not change the clock tree, so the 138 MHz revision is
-expected to give the 133 MHz figures.
+The ``pclk`` tree of run 15 reaches its 93 registers in 0.503 to
+0.583 ns.
 
 5 Port Timing
 =============
@@ -247,31 +256,37 @@ valid/ready rule requires.
 
 The slack left inside the block against these budgets is given in the
 following table: setup at the slow corner, hold at the fast corner, worst
-port of each group. The figures are those of run 11b's final database
-(the one that passed sign-off), with the flow's own extraction and
+port of each group. The figures are those of run 15's final databases
+(``runs/route_run15.rst``), with the flow's own extraction and
 sign-off's capacitance scale, as the read-back step of ``make views``
-reports them (``views_work/check.txt``).
+reports them (``views_work/check.txt``). The 138 MHz column is timed at
+7.246 ns; the hold figures of the 138 MHz revision are within 1 ps of
+the 133 MHz ones. For outputs, setup is the maximum and hold the
+minimum output check.
 
-==============================  ===============  ===============
-Ports                           Setup (ns)       Hold (ns)
-==============================  ===============  ===============
-seg_data                        2.800            0.194
-seg_frame                       3.079            0.184
-acc_valid                       2.308            0.233
-rd_ready                        0.168            0.179
-trig_valid, trig_bits           1.957            0.212
-acc_ready                       1.899            0.442
-rd_data, rd_valid, rd_last      2.054            0.094
-apb_* inputs                    7.274            0.145
-apb_* outputs                   8.856            0.155
-scan_in, shift mode             28.464           0.064
-scan_out, shift mode            28.432           0.196
-==============================  ===============  ===============
+==============================  ===============  ===============  ===============
+Ports                           Setup, 133 MHz   Setup, 138 MHz   Hold, 133 MHz
+==============================  ===============  ===============  ===============
+seg_data                        2.648            2.376            0.056
+seg_frame                       2.699            2.427            0.331
+acc_valid                       2.263            1.990            0.246
+rd_ready                        0.135            0.101            0.077
+trig_valid, trig_bits           1.945            1.671            0.250
+acc_ready                       2.571            2.297            0.375
+rd_data, rd_valid, rd_last      2.406            2.133            0.106
+apb_* inputs                    6.803            6.803            0.139
+apb_* outputs                   8.869            8.869            0.161
+scan_in, shift mode             28.198           28.200           0.067
+scan_out, shift mode            27.561           27.563           0.224
+==============================  ===============  ===============  ===============
 
-Every port meets its budget on run 11b. On trial G, before the port
-buffers, ``rd_ready`` missed its budget by 0.149 ns and ``scan_in[1]``
-missed hold in shift mode by 0.099 ns. Since run 11b each switching port
-meets an ``sg13g2_buf_4`` at its pin (``flow/scripts/port_buffers.tcl``).
+Every port meets its budget in both revisions. The least margins are
+hold at ``seg_data[109]`` (0.056 ns) and setup at ``rd_ready``, the one
+input that reaches logic before a register (0.135 and 0.101 ns). On
+trial G, before the port buffers, ``rd_ready`` missed its budget by
+0.149 ns and ``scan_in[1]`` missed hold in shift mode by 0.099 ns.
+Since run 11b each switching port meets an ``sg13g2_buf_4`` at its pin
+(``flow/scripts/port_buffers.tcl``).
 
 6 Resets
 ========
@@ -365,8 +380,9 @@ test_mode   0            1            both reset synchronizers are bypassed,
 Both controls are static within a mode. In shift mode both clocks run at
 25 MHz, and ``scan_in`` and ``scan_out`` have 10 ns budgets on their own
 clock. The chain lengths of a build are in the chain list that stitching
-writes (``reports/scan_chains.txt``). On run 11b (run 10's placement)
-they are 1,084 or 1,085 flip-flops on each ``clk`` chain and 93 on the ``pclk`` chain.
+writes (``reports/scan_chains.txt``). On run 15 (run 14's placement)
+they are 1,084 or 1,085 flip-flops on each of the seven ``clk`` chains
+and 93 on the ``pclk`` chain.
 
 While ``scan_en`` is 1 the SRAMs' memory enables are held low, so
 shifting never writes them. The SRAMs have no test access from outside the
@@ -396,11 +412,9 @@ SRAMs' timing models ignore them, and no sign-off check judges them.
 11 Not Checked
 ==============
 
-The 133 MHz views were built and read back on run 11b's final database
-(``make views-base``). The views of the 138 MHz revision were built by the
-same rules on a copy of the trial G database timed at 7.246 ns, which
-checks the rules but not an ECO database. The following items were not
-checked:
+The views of both revisions were built and read back on run 15's final
+databases by ``make signoff`` (``runs/route_run15.rst``). The following
+items were not checked:
 
 - Access to the abstract's pins at the chip's own floorplan. The test top
   places the block alone, 120 um from every edge.

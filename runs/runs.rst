@@ -32,6 +32,8 @@ Run   Commit   Stage       WNS     TNS     Hold    Overflow  DRC        Area (um
 13a   a1dd53e  repair, GDS +0.026  0       +0.034  \-        0          2,190,984   route_run13.rst
 13    956f518  repair, GDS -0.026  -0.03   +0.029  \-        0          2,191,538   route_run13.rst
 14    d514d7e  repair, GDS +0.108  0       +0.030  \-        0          2,192,771   route_run14.rst
+15    546d25e  skew, GDS   +0.108  0       +0.030  \-        0          2,192,842   route_run15.rst
+15e   546d25e  ECO, GDS    +0.033  0       +0.030  \-        0          2,195,174   route_run15.rst
 ====  =======  ==========  ======  ======  ======  ========  =========  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -90,3 +92,10 @@ commit d514d7e after its second repair round stopped
 (``runs/route_run14.rst``); make kept the stages up to the routed
 database. Its figures are the flow's final stage, which equal those of
 its sign-off run of the 133 MHz configuration.
+
+Run 15 is ``make -j2 signoff`` in run 14's clone and build folder at
+commit 546d25e (``runs/route_run15.rst``): make kept every stage up to
+the third repair round and built the clock skew stage and all that
+follows. Row 15 is the 133 MHz revision at 7.519 ns, row 15e the ECO
+revision's last round at 7.246 ns; their figures are the flow's final
+stages.

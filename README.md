@@ -10,60 +10,66 @@ buffers for a Level-1 accept, which streams eight events out on a 32-bit
 valid/ready port. It is one flat IHP SG13G2 block with 15 SRAM macros, built
 for 133 MHz with a 138 MHz timing-ECO revision.
 
-![Routed engine, run 14: the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run14.png)
+![Routed engine, run 14 (run 15 differs by three clock buffers): the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run14.png)
 
 ## Targets and results
 
 The table holds each target of the specification against the latest
-measured figure, with the commit and run that gave it. Run 14
-(`runs/route_run14.rst`) is the committed flow from a clean clone with
-the fitter's coefficient select behind the product clock gate (commit
-d8858e4): every stage from synthesis, then repair rounds to +0.108 ns
-setup and +0.030 ns hold at 133 MHz. Its `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-(commits d8858e4 to 37414d1, one clean clone) gave **SIGNOFF PASS for
-`signoff/ztf_engine.toml`** (29 checks passed, DRC and LVS among them;
-`runs/signoff.csv` now holds its figures; excerpt
-`runs/run14_make_signoff_excerpt.txt`). The same run's
-`signoff/ztf_engine_eco.toml` failed: setup at 7.246 ns -0.034812 ns on
-one endpoint (open), and power and IR, because its workload ran at
-7.519 ns (configuration mended in commit 5b6fce7; power then passed
-with `--only power`, IR not run again). Run 14's own clock report
-misses skew by 17 ps, and the own checks after the sign-off runs had
-not ended when this was written. Release 1.0 is not reached.
+measured figure, with the commit and run that gave it. Run 15
+(`runs/route_run15.rst`) is `make -j2 signoff THREADS=8 SIGNOFF_ARGS=--record`
+at commit 546d25e in the clean clone of run 14, whose build folder it
+kept: make reused every stage up to the third repair round, which no
+commit since run 14 had changed, and built the new clock skew stage, the
+133 MHz final database and GDS, the 138 MHz revision's four ECO rounds,
+the views of both revisions, both sign-off runs and the own checks. Run
+14 had built every stage from synthesis in that clone
+(`runs/route_run14.rst`). **Both configurations gave SIGNOFF PASS in that run**:
+`signoff/ztf_engine.toml` (133 MHz, 29 checks passed) and
+`signoff/ztf_engine_eco.toml` (138 MHz ECO revision, 30 passed, the
+frozen check among them); `runs/signoff.csv` holds their figures
+(excerpt `runs/run15_make_signoff_excerpt.txt`). Every own check of the
+run passed but one: the target check misses routed utilization
+(58.3% against 53 +- 3%), so `make signoff` as a whole fails, and that
+target stays a listed miss after three attempts. Release 1.0 is stated
+below.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput (mean cycles between triggers) | at most 24 | 24 | bcb1ad4, run 11b sign-off (bench) |
-| Frame-to-trigger latency | at most 96 cycles | 88 | bcb1ad4, run 11b sign-off (bench) |
+| Throughput (mean cycles between triggers) | at most 24 | 24 | 546d25e, run 15 sign-off (bench) |
+| Frame-to-trigger latency | at most 96 cycles | 88 | 546d25e, run 15 sign-off (bench) |
 | Seed lanes | 4 to 8 | 5 | 3f634c4 |
-| Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,224 | bcb1ad4, run 11b sign-off (size) |
-| RTL line and branch coverage | at least 90% | 99.3% lines, 97.6% branches | 9bfab98, run 14 sign-off (coverage) |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20 (run 14 sign-off); the four survivors are proved equivalent by `scripts/mutant_proof.sh` | 9bfab98, run 14 sign-off (mutants); d8858e4, `make mutant-proof` |
-| Reset hazard check (own) | pass | pass | d8858e4, `make resets` |
-| Scan shift on the final netlist, four-state run (own) | pass | pass (run 13's final netlist; run 11b), pass (`make xcheck` at 956f518) | 956f518, run 13; bcb1ad4, run 11b |
-| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.2% (run 13), 58.8% (run 11b), missed; 1.49 | 956f518, run 13; bcb1ad4, run 11b (`make targets`) |
-| Die area | at most 3,885,200 um2 | 3,885,146 um2 | bcb1ad4, run 11b sign-off (goals) |
-| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.108 ns (run 14, flow and sign-off); run 11b: +0.001 ns; run 13: -0.026 ns | d8858e4, run 14; bcb1ad4, run 11b; 956f518, run 13 |
-| Hold WNS, func and shift, every corner | 0 | met, +0.030 ns worst (run 14 sign-off, fast corner); +0.028 ns (run 11b) | 9bfab98, run 14; bcb1ad4, run 11b |
-| Routed setup WNS at 7.246 ns before the ECO | reported | -0.165 ns (TNS -2.59 ns) on run 14; -0.299 ns on run 13 | d514d7e, run 14 final stage |
-| Clock pin slew, typical corner | 150 ps | 121.3 ps (run 14); 140.4 ps (run 11b) | 9bfab98, run 14 sign-off (clocks) |
-| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | run 14: 2.930 ns, 0.140 ns, met; skew 0.617 ns, missed (three registers on branch buffers); run 13: 2.905, 0.473, 0.166 ns, met | d514d7e, run 14; 956f518, run 13 |
-| Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | bcb1ad4, run 11b sign-off (electrical) |
-| Router rules, antennas | 0, 0 | 0, 0 | bcb1ad4, run 11b sign-off |
-| Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; run 11b's GDS: one net at 221.1 (over by 0.5%) | 956f518, run 13 GDS; bcb1ad4, run 11b GDS |
-| Static IR drop per rail, fed at the chip's strap crossings | 3% | VSS 1.18%, VDD 0.08% (run 14); VSS 1.161%, VDD 0.076% (run 11b); current density within the kit's limits (run 11b) | 9bfab98, run 14 sign-off (ir); bcb1ad4, run 11b, `make current` |
-| Gate-level runs, equivalence, RTL comparison | pass | pass | bcb1ad4, run 11b sign-off |
-| Power on the workload, typical corner | reported | 48.43 mW, of which the clock network 24.72 mW (run 14); 49.17 mW, clock 25.44 mW (run 11b) | 9bfab98, run 14 sign-off (power) |
-| LVS | clean | pass (runs 11b, 13 and 14) | 9bfab98, run 14 sign-off; bcb1ad4, run 11b |
-| DRC (kit deck) | clean | pass, runs 11b, 13 and 14 (SRAMs as black boxes, density not checked) | 9bfab98, run 14 sign-off; bcb1ad4, run 11b |
-| ECO revision at 138 MHz | passes sign-off within 4% | not signed off: run 14's four rounds took 7.246 ns from -0.165 to -0.035 ns (round 3 lost 33 ps in routing); earlier, -0.160 ns on run 11b and -0.082 ns on a copy of run 12's database (`runs/route_run14.rst`, section 4) | d514d7e, run 14; 36f470b, run 11b |
-| CI time | about 20 minutes | 19.6 minutes (1,176 s) | 8315074, CI |
+| Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,024 | 546d25e, run 15 sign-off (size) |
+| RTL line and branch coverage | at least 90% | 99.3% lines, 97.6% branches | 546d25e, run 15 sign-off (coverage) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | 546d25e, run 15 sign-off (mutants) and `make mutant-proof` in it |
+| Reset hazard check, four-state run (own) | pass | pass, pass | 546d25e, run 15 (`make resets`, `make xcheck`) |
+| Scan shift on the final netlist (own) | pass | pass (seven clk chains of 1,084 or 1,085 flip-flops, one pclk chain of 93) | 546d25e, run 15 |
+| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.3% (133 MHz), 58.3% (138 MHz), **missed** after three attempts (`runs/route_run15.rst`, section 5); 1.49 | 546d25e, run 15 sign-off (placement) |
+| Die area | at most 3,885,200 um2 | 3,885,146 um2 | 546d25e, run 15 sign-off (goals) |
+| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.108 ns (flow and sign-off) | 546d25e, run 15 sign-off |
+| Hold WNS, func and shift, every corner | 0 | met, +0.030 ns worst (fast corner), both revisions | 546d25e, run 15 sign-off |
+| Routed setup WNS at 7.246 ns before the ECO | reported | -0.165 ns (TNS -2.61 ns) | 546d25e, run 15 final stage |
+| Clock pin slew, typical corner | 150 ps | 121.3 ps, both revisions | 546d25e, run 15 sign-off (clocks) |
+| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | 2.930 ns, 0.504 ns, 0.140 ns (133 MHz) and 0.142 ns (138 MHz), met; run 14: skew 0.617 ns, missed | 546d25e, run 15 (`make clock-report`, both revisions) |
+| Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | 546d25e, run 15 sign-off (electrical) |
+| Router rules, antennas | 0, 0 | 0, 0 | 546d25e, run 15 sign-off |
+| Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; not run on run 14 or 15 | 956f518, run 13 GDS |
+| Static IR drop per rail, fed at the chip's strap crossings | 3% | 133 MHz: VSS 1.18%, VDD 0.08%; 138 MHz: VSS 1.23%, VDD 0.09%; current density within the kit's limits (`make current`, 133 MHz) | 546d25e, run 15 sign-off (ir), `make current` |
+| Gate-level runs, equivalence, RTL comparison | pass | pass | 546d25e, run 15 sign-off |
+| Power on the workload, typical corner | reported | 133 MHz: 48.46 mW, of which the clock network 24.76 mW; 138 MHz: 51.03 mW, clock 25.81 mW | 546d25e, run 15 sign-off (power) |
+| LVS | clean | pass, both revisions | 546d25e, run 15 sign-off |
+| DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | 546d25e, run 15 sign-off |
+| ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3) | 546d25e, run 15 |
+| CI time | about 20 minutes | 36.3 minutes (2,178 s) at 57ecfa6, **missed**; 19.6 minutes (1,176 s) at 8315074 | 57ecfa6, CI |
 
-Run 11b is signed off at 133 MHz; the project as a whole is not: the
-committed flow from a clean checkout gives run 13, which misses setup by
-0.026 ns, the 138 MHz revision is not signed off, and the target check
-misses utilization. `runs/route_run13.rst`
-gives the causes, the attempts and the next steps, and `runs/run13_signoff_excerpt.txt` the sign-off run's verdicts.
+**Release 1.0** is commit 546d25e, whose files built run 15; the
+records of that run came in the commits after it. Both revisions are
+signed off by the sign-off command (SIGNOFF PASS in one `make signoff`),
+with their views (`doc/integration.rst`). The design is not signed off
+against every target of the specification: routed utilization is 58.3%
+against 53 +- 3% (three attempts, `runs/route_run15.rst`, section 5),
+and CI took 36 minutes against the aim of about 20. Run 15 reused run
+14's stages up to the third repair round from the same clean clone
+rather than building every stage again. `signoff run --release` on both configurations was still running when this was written.
 
 The RTL is frozen at commit d8858e4 (specification, section 10), which
 moved the fitter's coefficient select behind the product clock gate
@@ -102,16 +108,19 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation, the four-state run and the reset hazard check,
 and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. It took
-19.6 minutes (1,176 s) in CI at commit 8315074, 26 minutes (1,536 s) at
-commit 262f302, and 32 minutes in a
-clean clone with an empty HOME on this machine at commit 82244bd at a
-load average of 10 to 20 on 15 cores, where placement alone took 27 (`doc/verification.rst`,
-section 10). `make place` builds up to placement, `make gds` the
-routed database and GDS, `make eco-revision` the 138 MHz revision from
-the 133 MHz final database, and `make signoff` both revisions with the
-sign-off command on each and the own checks (`doc/verification.rst`);
-give it `THREADS=8`. In run 13 a clean clone took 20 minutes from
-synthesis to placement, 44 to the routed database and about 90 for the
-three repair rounds and the GDS; the sign-off command takes about 45
-minutes, most of it the kit's DRC. The whole target has not run to its
-end in one go: its ECO revision was not run on run 13. `build/` may be a link to a folder elsewhere.
+36.3 minutes (2,178 s) in CI at commit 57ecfa6, above the aim of about
+20 minutes, and 19.6 minutes (1,176 s) at commit 8315074, before the RTL
+change of d8858e4; the cause of the difference was not studied. In a
+clean clone with an empty HOME on this machine it took 32 minutes at
+commit 82244bd at a load average of 10 to 20 on 15 cores, where
+placement alone took 27 (`doc/verification.rst`, section 10). `make
+place` builds up to placement, `make gds` the routed database and GDS,
+`make eco-revision` the 138 MHz revision from the 133 MHz final
+database, and `make signoff` both revisions, their views, the sign-off
+command on each and the own checks (`doc/verification.rst`, section 7);
+give it `THREADS=8`, and `-j2` to stream the 133 MHz GDS beside the
+revision's first round. In run 14 a clean clone took 3 hours 26 minutes
+of stages from synthesis to the 133 MHz GDS; in run 15 the clock skew
+stage, the final stage and the GDS took 16 minutes, the revision's four
+rounds and its GDS about an hour, the views 10 minutes and the two
+sign-off runs side by side 83 minutes, most of it the kit's DRC. `build/` may be a link to a folder elsewhere.
