@@ -254,9 +254,47 @@ rounds, passed every check that had ended and was stopped during its
 DRC once the sign-off runs of ``make signoff`` began, to keep the
 machine's cores from being oversubscribed.
 
-7 Misses and Next
+7 Release Runs and the Stricter Antenna Deck
+============================================
+
+After ``make signoff``, ``signoff run --release`` ran on both
+configurations in the clone, seven cores each, each with ``--out`` a
+folder of its own, on run 15's databases and the ``runs/signoff.csv``
+that the ``--record`` run had written:
+
+.. code-block:: text
+
+   signoff/ztf_engine.toml --release
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  drc          3 of 3 items passed, 2016 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ztf_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff/ztf_engine_eco.toml --release
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  drc          3 of 3 items passed, 2102 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ztf_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs' DRC leaves out the kit's extra rules at this size;
+the sign-off runs of ``make signoff`` ran them, and passed.
+
+The stricter copy of the kit's antenna deck (a net counts as protected
+only by a diode of its own, where the kit's deck also counts a driver
+that only a higher metal joins; a ratio up to 220 may stand) ran on
+both revisions' GDS, one after the other with KLayout, about 25 minutes
+each.
+Each marks one net, two gate shapes at x = 492.8 um, y = 1,244.1 to
+1,246.9 um, with a cumulative ratio of 200.06 from Metal3 up: over the
+kit's 200, within 220. Run 13's GDS had four such nets (200.1 to 200.9).
+
+8 Misses and Next
 =================
 
+- **A whole run from an empty build folder.** Run 15 reused run 14's
+  stages in the same clean clone. Such a run takes about six hours
+  (3 h 26 min to the 133 MHz GDS in run 14, an hour for the revision,
+  83 minutes of sign-off); starting the 133 MHz sign-off beside the
+  revision's rounds would save about an hour.
 - **Utilization** (section 5): 58.3% routed against 53 +- 3%, after
   three attempts (sized clock leaves in run 13; shared ties and smaller
   reset leaves; smaller clock tree buffers), none of which reaches the
@@ -268,7 +306,10 @@ machine's cores from being oversubscribed.
   the same pins back and forth. A round that estimates its changed nets
   from their own extraction would make the rounds converge instead of
   walking.
-- Not taken up in this run: the stricter antenna deck on the final GDS
-  (last run on run 13's GDS: four nets at 200.1 to 200.9, within 220),
-  NW.b1 spacing of the back-to-back SRAMs, the trunk's non-default rule,
+- ``flow/scripts/early_sinks.tcl`` repeats about 20 lines of
+  ``eco.tcl`` (the routing and antenna steps after legalization; a
+  repeated-code listing shows it). They belong in one shared file, but a
+  change to ``eco.tcl`` reruns every repair round, so the two are to be
+  joined when ``eco.tcl`` next changes for a reason of its own.
+- Not taken up in this run: NW.b1 spacing of the back-to-back SRAMs, the trunk's non-default rule,
   and CI time (36.3 minutes at 57ecfa6).

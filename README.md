@@ -10,7 +10,7 @@ buffers for a Level-1 accept, which streams eight events out on a 32-bit
 valid/ready port. It is one flat IHP SG13G2 block with 15 SRAM macros, built
 for 133 MHz with a 138 MHz timing-ECO revision.
 
-![Routed engine, run 14 (run 15 differs by three clock buffers): the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run14.png)
+![Routed engine, run 15 (release 1.0): the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run15.png)
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ below.
 | Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | 2.930 ns, 0.504 ns, 0.140 ns (133 MHz) and 0.142 ns (138 MHz), met; run 14: skew 0.617 ns, missed | 546d25e, run 15 (`make clock-report`, both revisions) |
 | Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | 546d25e, run 15 sign-off (electrical) |
 | Router rules, antennas | 0, 0 | 0, 0 | 546d25e, run 15 sign-off |
-| Stricter antenna deck | ratio up to 220 | run 13's GDS: 4 nets without a diode at 200.1 to 200.9, within 220; not run on run 14 or 15 | 956f518, run 13 GDS |
+| Stricter antenna deck | ratio up to 220 | one net without a diode at 200.06 in both revisions' GDS, within 220 (run 13's: four nets at 200.1 to 200.9) | 546d25e, run 15 GDS |
 | Static IR drop per rail, fed at the chip's strap crossings | 3% | 133 MHz: VSS 1.18%, VDD 0.08%; 138 MHz: VSS 1.23%, VDD 0.09%; current density within the kit's limits (`make current`, 133 MHz) | 546d25e, run 15 sign-off (ir), `make current` |
 | Gate-level runs, equivalence, RTL comparison | pass | pass | 546d25e, run 15 sign-off |
 | Power on the workload, typical corner | reported | 133 MHz: 48.46 mW, of which the clock network 24.76 mW; 138 MHz: 51.03 mW, clock 25.81 mW | 546d25e, run 15 sign-off (power) |
@@ -64,12 +64,17 @@ below.
 **Release 1.0** is commit 546d25e, whose files built run 15; the
 records of that run came in the commits after it. Both revisions are
 signed off by the sign-off command (SIGNOFF PASS in one `make signoff`),
-with their views (`doc/integration.rst`). The design is not signed off
-against every target of the specification: routed utilization is 58.3%
-against 53 +- 3% (three attempts, `runs/route_run15.rst`, section 5),
-and CI took 36 minutes against the aim of about 20. Run 15 reused run
+with their views (`doc/integration.rst`). **The design as a whole is
+not signed off**, since two targets are missed: routed utilization is
+58.3% against 53 +- 3% (three attempts, `runs/route_run15.rst`, section
+5), so the own target check and with it `make signoff` fail, and CI took
+36 minutes against the aim of about 20. Run 15 reused run
 14's stages up to the third repair round from the same clean clone
-rather than building every stage again. `signoff run --release` on both configurations was still running when this was written.
+rather than building every stage again. `signoff run --release` on run
+15's databases then gave SIGNOFF PASS for both configurations (30 and 31
+checks passed, the record among them; its DRC leaves out the kit's extra
+rules for a design of over 10,000 cells, which the runs of `make
+signoff` had run and passed).
 
 The RTL is frozen at commit d8858e4 (specification, section 10), which
 moved the fitter's coefficient select behind the product clock gate
@@ -110,7 +115,10 @@ and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. It took
 36.3 minutes (2,178 s) in CI at commit 57ecfa6, above the aim of about
 20 minutes, and 19.6 minutes (1,176 s) at commit 8315074, before the RTL
-change of d8858e4; the cause of the difference was not studied. In a
+change of d8858e4. In the flow, the stages from synthesis to placement
+took 32 minutes for the new RTL (run 14) against 20 for the old (run
+13), most of it in placement, which may be the cause; it was not studied
+further. In a
 clean clone with an empty HOME on this machine it took 32 minutes at
 commit 82244bd at a load average of 10 to 20 on 15 cores, where
 placement alone took 27 (`doc/verification.rst`, section 10). `make
