@@ -448,6 +448,18 @@ the repair saw. Changed nets are estimated from placement during the
 repair: estimates from the global route stopped the repair with
 ``GRT-0229`` on the routed database. Until run 12 every round routed
 all nets again, which moved paths by up to 0.35 ns from round to round.
+On the lane-matrix paths those estimates read 0.2 to 0.3 ns better
+than the extraction (``scripts/estimate_bias.tcl``), so a round can
+lose after routing what its repair gained (``runs/route_run15.rst``,
+section 4).
+
+After the third round the clock skew stage (``flow/scripts/early_sinks.tcl``,
+stage ``skew``) gives every register clocked more than 0.55 ns before
+the latest clock sink an ``sg13g2_buf_8`` of its own beside it, when its
+outputs' setup and its inputs' hold slack exceed 0.15 ns, and routes
+only those clock nets. The tree builder had left three registers of the
+west tap on branch buffers, 0.09 ns before every other sink, and the
+skew at 0.617 ns; the stage took it to 0.504 ns (run 15).
 
 9.5 ECO Revision
 ----------------
@@ -455,7 +467,9 @@ all nets again, which moved paths by up to 0.35 ns from round to round.
 The 138 MHz revision starts from the signed-off database of the 133 MHz
 flow (``build/ztf_engine/6_final.odb``) and runs the same repair stage
 with ``clk`` at 7.246 ns (``make eco-revision``, into
-``build/ztf_engine_eco``). RTL, outline, pins, macros, grid and clock
+``build/ztf_engine_eco``): four rounds of sizing, pin swaps and strong
+buffers, each to a setup margin of 0.1 ns, each routing only its
+changed nets. RTL, outline, pins, macros, grid and clock
 tree stay as they are. Its sign-off configuration
 (``signoff/ztf_engine_eco.toml``) has the same limits, takes the period
 through the SDC's ``ZTF_CLK_PERIOD``, and holds logic, clock tree, pins,
