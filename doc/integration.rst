@@ -20,6 +20,9 @@ The block ships in two revisions with the same outline, pins, macros, power
 grid and clock tree. The 133 MHz revision runs ``clk`` at 7.519 ns. The
 138 MHz revision is the same database after timing ECO rounds, and runs
 ``clk`` at 7.246 ns. Both are delivered with the views of section 2.
+In release 1.0 (run 15, ``runs/route_run15.rst``) both revisions pass
+the block's sign-off; the block's routed utilization, 58.3%, misses its
+own target of 53 +- 3%, which does not change what the chip receives.
 
 2 Hand-off Views
 ================
