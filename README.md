@@ -59,7 +59,7 @@ below.
 | LVS | clean | pass, both revisions | 546d25e, run 15 sign-off |
 | DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | 546d25e, run 15 sign-off |
 | ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3) | 546d25e, run 15 |
-| CI time | about 20 minutes | 36.3 minutes (2,178 s) at 57ecfa6, **missed**; 19.6 minutes (1,176 s) at 8315074 | 57ecfa6, CI |
+| CI time | about 20 minutes | 36.3 minutes (2,178 s) at 57ecfa6, **missed**; 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
 
 **Release 1.0** is commit 546d25e, whose files built run 15; the
 records of that run came in the commits after it. Both revisions are
@@ -115,13 +115,13 @@ and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. It took
 36.3 minutes (2,178 s) in CI at commit 57ecfa6, above the aim of about
 20 minutes, and 19.6 minutes (1,176 s) at commit 8315074, before the RTL
-change of d8858e4. In the flow, the stages from synthesis to placement
-took 32 minutes for the new RTL (run 14) against 20 for the old (run
-13), most of it in placement, which may be the cause; it was not studied
-further. In a
-clean clone with an empty HOME on this machine it took 32 minutes at
-commit 82244bd at a load average of 10 to 20 on 15 cores, where
-placement alone took 27 (`doc/verification.rst`, section 10). `make
+change of d8858e4. In a clean clone of commit 6dcc1e7 with an empty
+HOME on this machine, otherwise idle, `.ci/run` passed in 35 minutes 46
+seconds (2,146 s), of which the placement stage took 30 minutes at four
+threads, using about 1.3 cores for most of it (its repair steps); in
+run 13, before the RTL change, the stages from synthesis to placement
+took 20 minutes at eight threads. Placement is where CI's time goes; it
+was not studied further (`doc/verification.rst`, section 10). `make
 place` builds up to placement, `make gds` the routed database and GDS,
 `make eco-revision` the 138 MHz revision from the 133 MHz final
 database, and `make signoff` both revisions, their views, the sign-off
