@@ -32,8 +32,11 @@ run passed but one: the target check misses routed utilization
 (58.3% against 53 +- 3%), so `make signoff` as a whole fails, and that
 target stays a listed miss after three attempts. Release 1.0 is stated
 below. Commits after f6b421e change the flow (the clock trunk's rule,
-commit 99006f7, and the repair stages' shared routing steps, d5ee431)
-and have not yet been through a whole run.
+commit 99006f7, and the repair stages' shared routing steps, d5ee431);
+run 17 (`runs/route_run17.rst`) builds them whole from an empty build
+folder and had reached its repair rounds when this table was last
+written: its routed clock skew before the rounds is 0.560 ns (run 14:
+0.611), but global route reads -0.536 ns (run 16: -0.390).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -62,7 +65,7 @@ and have not yet been through a whole run.
 | DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | f6b421e, run 16 sign-off |
 | NWell rules between back-to-back SRAMs, merged GDS (own wells check) | no marker | none (NW.b, NW.b1, NW.f1), both revisions; the facing NWells are one net (VDD), 2.18 um apart | f6b421e, run 16 GDS (`make wells` by hand at ece980d) |
 | ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3; run 16 repeated the rounds file for file) | f6b421e, run 16 |
-| CI time | about 20 minutes | 36.3 minutes (2,178 s) at 57ecfa6, **missed**; 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
+| CI time | about 20 minutes | 36.3 minutes (2,178 s) at 57ecfa6, **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
 
 **Release 1.0** is commit f6b421e: run 16 built it whole from an empty
 build folder by one `make signoff`. The files that its stages read are
@@ -74,8 +77,8 @@ its parts. Both revisions are signed off by the sign-off command
 since two targets are missed: routed utilization is 58.3% against
 53 +- 3% (three attempts, `runs/route_run15.rst`, section 5), so the own
 target check and with it `make signoff` fail, and CI took 36 minutes
-against the aim of about 20 (two more attempts in `runs/route_run16.rst`,
-section 5.3). `signoff run --release` on run 16's databases then gave SIGNOFF PASS
+against the aim of about 20 (three attempts in `runs/route_run16.rst`,
+section 5.3, and `runs/route_run17.rst`, section 4). `signoff run --release` on run 16's databases then gave SIGNOFF PASS
 for both configurations (30 and 31 checks passed, the record among them;
 its DRC leaves out the kit's extra rules for a design of over 10,000
 cells, which the runs of `make signoff` had run and passed).
@@ -128,7 +131,10 @@ took 20 minutes at eight threads. Placement is where CI's time goes:
 its two global placements and repair. One placement instead of two, or
 a first placement without timing weights, saved about 8 minutes of the
 stage but lost 0.28 or 0.16 ns of setup at global route, and both were
-kept out (`doc/verification.rst`, section 10). `make wells` runs the
+kept out (`doc/verification.rst`, section 10). A third, the second placement
+made incremental, saved no time (the placer skipped it with every cell
+placed) and lost 0.12 ns at global route (`runs/route_run17.rst`,
+section 4). `make wells` runs the
 kit's NWell rules on a merged GDS (`doc/verification.rst`, section 12). `make
 place` builds up to placement, `make gds` the routed database and GDS,
 `make eco-revision` the 138 MHz revision from the 133 MHz final
