@@ -11,7 +11,7 @@ Run 17 is ``make -j3 signoff THREADS=8 SIGNOFF_ARGS=--record`` at commit
 5c18811, started at 15:27 in a build folder that was empty. It is the
 first whole run with the clock trunk's non-default rule of commit
 99006f7 and the repair stages' shared routing steps of commit d5ee431.
-This record was written while the run was in its first repair round:
+This record was written while the run was in its third repair round:
 the figures below are those of the stages that had ended, and the
 sign-off runs, the views and the own checks of this run are not in it.
 Release 1.0 (run 16, commit f6b421e) is unchanged by it.
@@ -45,6 +45,8 @@ placement                              15:59     29        27.4
 tree                                   16:03     4         3.0
 global route and repair                16:10     7         6.1
 detailed route                         17:08     58        46.9
+repair round 1                         17:40     32        48.8
+repair round 2                         18:47     67        38.0
 =====================================  ========  ========  ==========
 
 The RTL checks that ``make signoff`` starts beside the flow (four-state
@@ -102,6 +104,35 @@ to 0.560 ns. The earliest register is still
 routed setup slack is -1.705 ns (``u_readout.event_word[0]``); the first
 round's hold repair added 134 hold buffers.
 
+The first two repair rounds, with the flow's figures on sign-off's
+extraction at each corner ("repair" is the round's own estimate before
+routing):
+
+=========  ==================  ==================  ==================
+Round      Run 14 (no rule)    Run 17 routed       Run 17 repair
+           routed after        after               estimate
+=========  ==================  ==================  ==================
+before     -2.338 ns           -1.705 ns           \-
+round 1    -0.167 ns           -0.402 ns, TNS      +0.033 ns
+                               -3.69, hold -0.038
+round 2    +0.057 ns           -0.316 ns, TNS      +0.003 ns
+                               -0.98, hold +0.011
+=========  ==================  ==================  ==================
+
+Run 14's rounds are those that runs 15 and 16 repeated. The second
+round added 117 strong buffers on long routed nets, made 33 buffers
+strong, inserted 48 hold buffers and needed three antenna rounds;
+its incremental route ended in ``DRT-0206`` and routed every net again,
+which is why it took 67 minutes. After it the worst path runs again
+from the fifth lane's matrix (``entry_index[0]``, clock 2.570 ns, its
+output at 0.534 ns slew into four loads) through a chain of six fanout
+buffers into the first lane's ``mark_present[7]`` (clock 2.356 ns):
+the family of paths that led runs 14 to 16 after their first round,
+with 0.214 ns of clock against it. Run 16 had reached +0.057 ns at this
+point and +0.108 ns after the third round; run 17 is 0.37 ns behind it
+after two rounds, so the trunk rule, which evens the trunk, has not
+helped the repair rounds in this run.
+
 4 Third Placement Trial (CI Time)
 =================================
 
@@ -152,8 +183,12 @@ next attempt would have to measure first.
   read; until a whole run of the trunk rule passes sign-off, release
   1.0 stays at f6b421e without it.
 - **Global route reads 0.146 ns worse** with the trunk rule (section
-  3), from the lanes' leaf trees in the global router's estimate; not
-  traced further here.
+  3), and the routed database after two repair rounds 0.37 ns worse
+  than run 16's at the same point (-0.316 ns against +0.057 ns). The
+  trunk rule stays in the flow only if the third round and the skew
+  stage close; otherwise the next step is to take it out again, or to
+  find why the lanes' clock arrivals moved against the lane-to-lane
+  paths, before any further whole run.
 - **CI time**: a listed miss after three attempts (section 4).
 - **Utilization**: a listed miss after three attempts
   (``runs/route_run15.rst``, section 5).
