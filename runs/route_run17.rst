@@ -11,7 +11,7 @@ Run 17 is ``make -j3 signoff THREADS=8 SIGNOFF_ARGS=--record`` at commit
 5c18811, started at 15:27 in a build folder that was empty. It is the
 first whole run with the clock trunk's non-default rule of commit
 99006f7 and the repair stages' shared routing steps of commit d5ee431.
-This record was written while the run was in its third repair round:
+This record was written once the run's third repair round had ended:
 the figures below are those of the stages that had ended, and the
 sign-off runs, the views and the own checks of this run are not in it.
 Release 1.0 (run 16, commit f6b421e) is unchanged by it.
@@ -47,6 +47,7 @@ global route and repair                16:10     7         6.1
 detailed route                         17:08     58        46.9
 repair round 1                         17:40     32        48.8
 repair round 2                         18:47     67        38.0
+repair round 3                         19:18     31        14.1
 =====================================  ========  ========  ==========
 
 The RTL checks that ``make signoff`` starts beside the flow (four-state
@@ -117,6 +118,8 @@ round 1    -0.167 ns           -0.402 ns, TNS      +0.033 ns
                                -3.69, hold -0.038
 round 2    +0.057 ns           -0.316 ns, TNS      +0.003 ns
                                -0.98, hold +0.011
+round 3    +0.108 ns           -0.019 ns, TNS      \-
+                               -0.02, hold -0.001
 =========  ==================  ==================  ==================
 
 Run 14's rounds are those that runs 15 and 16 repeated. The second
@@ -130,8 +133,12 @@ buffers into the first lane's ``mark_present[7]`` (clock 2.356 ns):
 the family of paths that led runs 14 to 16 after their first round,
 with 0.214 ns of clock against it. Run 16 had reached +0.057 ns at this
 point and +0.108 ns after the third round; run 17 is 0.37 ns behind it
-after two rounds, so the trunk rule, which evens the trunk, has not
-helped the repair rounds in this run.
+after two rounds and reads -0.019 ns setup and -0.001 ns hold at the
+fast corner after the third (one endpoint each), against run 16's
++0.108 and +0.030 ns. The trunk rule, which evens the trunk, has not
+helped the repair rounds in this run: the 133 MHz flow of HEAD misses
+by 19 ps before its skew stage, which had not ended when this was
+written.
 
 4 Third Placement Trial (CI Time)
 =================================
@@ -183,10 +190,11 @@ next attempt would have to measure first.
   read; until a whole run of the trunk rule passes sign-off, release
   1.0 stays at f6b421e without it.
 - **Global route reads 0.146 ns worse** with the trunk rule (section
-  3), and the routed database after two repair rounds 0.37 ns worse
-  than run 16's at the same point (-0.316 ns against +0.057 ns). The
-  trunk rule stays in the flow only if the third round and the skew
-  stage close; otherwise the next step is to take it out again, or to
+  3), the routed database after two repair rounds 0.37 ns worse
+  than run 16's at the same point (-0.316 ns against +0.057 ns), and
+  after the third -0.019 ns setup and -0.001 ns hold (run 16: +0.108,
+  +0.030). Unless the skew stage closes it, the next step is to take
+  the rule out again, or to
   find why the lanes' clock arrivals moved against the lane-to-lane
   paths, before any further whole run.
 - **CI time**: a listed miss after three attempts (section 4).

@@ -39,6 +39,7 @@ Run  Commit   Stage        WNS     TNS     Hold    Overflow  DRC     Area (um2) 
 16p  \-       global rt.   -0.667  -23.18  -0.192  0         \-      2,179,891   route_run16.rst
 16q  \-       global rt.   -0.551  -22.43  -0.173  0         \-      2,176,578   route_run16.rst
 17   5c18811  global rt.   -0.536  -21.67  -0.126  0         \-      2,179,828   route_run17.rst
+17r  5c18811  repair       -0.019  -0.02   -0.001  \-        \-      \-          route_run17.rst
 17p  \-       global rt.   -0.657  -14.33  -0.232  0         \-      2,177,255   route_run17.rst
 ===  =======  ===========  ======  ======  ======  ========  ======  ==========  ===============
 
@@ -118,8 +119,9 @@ threads); figures of that stage, both kept out of the flow.
 
 Run 17 is ``make -j3 signoff`` at commit 5c18811 from an empty build
 folder, the first whole run with the clock trunk's rule
-(``runs/route_run17.rst``); row 17 holds its global-route figures,
-since its later stages had not ended when the row was written. Row 17p
+(``runs/route_run17.rst``); row 17 holds its global-route figures
+and row 17r those after its third repair round, since its later stages
+had not ended when the rows were written. Row 17p
 is the third placement trial, the second placement made incremental
 (which the placer skipped, so the read registers moved alone), taken
 to global route; kept out of the flow.

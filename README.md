@@ -34,10 +34,12 @@ target stays a listed miss after three attempts. Release 1.0 is stated
 below. Commits after f6b421e change the flow (the clock trunk's rule,
 commit 99006f7, and the repair stages' shared routing steps, d5ee431);
 run 17 (`runs/route_run17.rst`) builds them whole from an empty build
-folder and had reached its third repair round when this table was last
+folder and had ended its third repair round when this table was last
 written: its routed clock skew before the rounds is 0.560 ns (run 14:
 0.611), but global route reads -0.536 ns (run 16: -0.390) and the
-second repair round -0.316 ns (run 16: +0.057).
+second repair round -0.316 ns (run 16: +0.057), and the third
+-0.019 ns setup and -0.001 ns hold (run 16: +0.108, +0.030), so HEAD's
+flow misses 133 MHz by 19 ps before its skew stage.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
