@@ -403,15 +403,18 @@ tree, placement parasitics).
 Global routing derates Metal2 by 50%, Metal3 by 30% and Metal4 and
 Metal5 by 10%. The tap nets' non-default rule is taken off before it,
 because the router dropped it on congested tap nets and its next
-incremental route stopped with ``GRT-0183``. Up to run 16 the trunk's
-rule was taken off too; after run 16 the seven trunk nets keep a rule
-of twice the width and spacing on Metal2 to Metal5: with the tree
-stage's rule on Metal4 and Metal5 only, the router moved the trunk down
-to Metal2 and Metal3. On run 14's tree-stage database the trial routed
-clean, without ``GRT-0183``, and narrowed the spread of arrivals at the
-24 tap buffers from 0.160 to 0.069 ns and their worst input slew from
-0.437 to 0.271 ns, for 24 ps more mean arrival
-(``runs/route_run16.rst``, section 5.2). No whole run has used it yet.
+incremental route stopped with ``GRT-0183``. The trunk's rule is
+taken off too. A rule on the seven trunk nets alone, twice the width
+and spacing on Metal2 to Metal5 (with the tree stage's rule on Metal4
+and Metal5 only, the router moved the trunk down to Metal2 and Metal3),
+routed clean without ``GRT-0183`` and narrowed the spread of arrivals
+at the 24 tap buffers from 0.160 to 0.069 ns and their worst input slew
+from 0.437 to 0.271 ns (``runs/route_run16.rst``, section 5.2). Run 17
+built it whole: the routed clock skew fell to 0.560 ns, but the lanes'
+leaf arrivals moved against the lane-to-lane paths, global route read
+-0.536 ns against -0.390 ns and the third repair round -0.019 ns against
++0.108 ns (``runs/route_run17.rst``), so it was taken out again after
+run 17.
 Timing is repaired once
 more on the global route's parasitics (setup only): repair_design and
 hold repair legalised the whole block after every buffer there. A wire

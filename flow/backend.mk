@@ -38,7 +38,7 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.hash
 grt: $(BUILD)/grt.odb
 
 # ================================================================== detailed route
-ROUTE_INPUTS = $(BUILD)/grt.odb flow/scripts/load.tcl flow/scripts/detail_route.tcl
+ROUTE_INPUTS = $(BUILD)/grt.odb flow/scripts/load.tcl flow/scripts/route_changes.tcl flow/scripts/detail_route.tcl
 
 $(STAMPS)/route.hash: $(BUILD)/grt.odb FORCE
 	@$(call hash_inputs,$(ROUTE_INPUTS),route,THREADS=$(BACKEND_THREADS))

@@ -26,41 +26,20 @@ set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
 # ================================================================== global route
-# The tap nets' non-default rule is taken off here: with it, the router
-# dropped the rule on congested tap nets and its next incremental route
-# stopped with GRT-0183 (heap underflow). The seven trunk nets (driven
-# by clk_root, clk_trunk_* and clk_hub_*) keep one, at twice the width
-# and spacing on every routing layer: with the tree stage's rule on
-# Metal4 and Metal5 only, the router took the trunk down to Metal2 and
-# Metal3 to avoid it. In a trial on run 14's tree-stage database this
-# routed clean, narrowed the spread of arrivals at the 24 tap buffers
-# from 0.160 to 0.069 ns and their worst slew from 0.437 to 0.271 ns,
-# for 24 ps more mean arrival (runs/route_run16.rst, section 5.2).
-create_ndr -name clock_trunk_all -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
-set trunk_rule_nets {}
+# The clock trunk's non-default rule is taken off here. With it, the
+# router dropped the rule on congested tap nets and its next incremental
+# route stopped with GRT-0183 (heap underflow). Keeping a rule on the
+# seven trunk nets alone (Metal2 to Metal5, twice the width and spacing)
+# routed clean and evened the trunk (tap arrival spread 0.069 ns against
+# 0.160 ns), but in run 17 the lanes' leaf arrivals moved against the
+# lane-to-lane paths and the engine ended its third repair round at
+# -0.019 ns setup against +0.108 ns without the rule
+# (runs/route_run17.rst), so the trunk is routed without one.
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [[$iterm getInst] getName]
-        }
-    }
-    if {[regexp {^clk_(root|trunk_|hub_)} $driver]} {
-        lappend trunk_rule_nets [$net getName]
-    } else {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
-if {[llength $trunk_rule_nets] != 7} {
-    error "global_route: [llength $trunk_rule_nets] trunk nets found with the tree stage's rule, 7 expected"
-}
-foreach name $trunk_rule_nets {
-    assign_ndr -ndr clock_trunk_all -net $name
-}
-puts "global_route: trunk rule on [join $trunk_rule_nets {, }]"
 
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $::env(REPORT_DIR)/congestion.rpt

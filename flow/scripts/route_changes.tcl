@@ -3,7 +3,8 @@
 # Detailed route of a repaired database, fill and antenna rounds
 # ------------------------------------------------------------------
 
-# Sourced by the repair rounds (eco.tcl) and the clock skew stage
+# Sourced by the detailed-route stage (detail_route.tcl) on the global
+# route, and by the repair rounds (eco.tcl) and the clock skew stage
 # (early_sinks.tcl) once the changed nets' wires are taken up.
 
 # Takes up the routed wires of the given signal nets; returns how many.
@@ -23,10 +24,11 @@ proc destroy_wires {nets} {
 # and repeats antenna repair and routing up to three times. With
 # reroute_all, a kept wire that the router cannot read back (the
 # incremental route stops) has every net routed again, as the repair
-# rounds did until run 12; without it the stop is an error. Returns the
+# rounds did until run 12; without it the stop is an error. route_args
+# go to the first detailed route only. Returns the
 # routing mode that was taken over ("" when the incremental route held)
 # and the number of antenna rounds.
-proc route_changes {stage report_dir caller {reroute_all 0}} {
+proc route_changes {stage report_dir caller {reroute_all 0} {route_args {}}} {
     set block [ord::get_db_block]
     set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     filler_placement $fill_cells
@@ -36,7 +38,7 @@ proc route_changes {stage report_dir caller {reroute_all 0}} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set mode ""
     set start [clock seconds]
-    if {[catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]} {
+    if {[catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1 {*}$route_args} message]} {
         if {!$reroute_all} {
             error $message
         }

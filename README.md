@@ -31,15 +31,15 @@ frozen check among them); `runs/signoff.csv` holds their figures
 run passed but one: the target check misses routed utilization
 (58.3% against 53 +- 3%), so `make signoff` as a whole fails, and that
 target stays a listed miss after three attempts. Release 1.0 is stated
-below. Commits after f6b421e change the flow (the clock trunk's rule,
+below. Commits after f6b421e changed the flow (the clock trunk's rule,
 commit 99006f7, and the repair stages' shared routing steps, d5ee431);
-run 17 (`runs/route_run17.rst`) builds them whole from an empty build
-folder and had ended its third repair round when this table was last
-written: its routed clock skew before the rounds is 0.560 ns (run 14:
-0.611), but global route reads -0.536 ns (run 16: -0.390) and the
-second repair round -0.316 ns (run 16: +0.057), and the third
--0.019 ns setup and -0.001 ns hold (run 16: +0.108, +0.030), so HEAD's
-flow misses 133 MHz by 19 ps before its skew stage.
+run 17 (`runs/route_run17.rst`) built them whole from an empty build
+folder: its routed clock skew before the repair rounds was 0.560 ns
+(run 14: 0.611), but global route read -0.536 ns (run 16: -0.390) and
+the third repair round -0.019 ns setup and -0.001 ns hold (run 16:
++0.108, +0.030). The trunk's rule was taken out again after run 17, and
+the detailed-route stage now shares the repair stages' routing steps;
+run 18 builds that flow whole (see the run table).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
