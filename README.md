@@ -81,7 +81,9 @@ since two targets are missed: routed utilization is 58.3% against
 53 +- 3% (three attempts, `runs/route_run15.rst`, section 5), so the own
 target check and with it `make signoff` fail, and CI took 36 minutes
 against the aim of about 20 (three attempts in `runs/route_run16.rst`,
-section 5.3, and `runs/route_run17.rst`, section 4). `signoff run --release` on run 16's databases then gave SIGNOFF PASS
+section 5.3, and `runs/route_run17.rst`, section 4). Both stand in
+`signoff/pending` as the project's own rows (keys `utilization` and
+`ci-time`), which the sign-off command prints and does not judge. `signoff run --release` on run 16's databases then gave SIGNOFF PASS
 for both configurations (30 and 31 checks passed, the record among them;
 its DRC leaves out the kit's extra rules for a design of over 10,000
 cells, which the runs of `make signoff` had run and passed).
