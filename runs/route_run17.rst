@@ -185,18 +185,17 @@ next attempt would have to measure first.
 5 Misses and Next
 =================
 
-- **Run 17 not ended in this record**: its repair rounds, skew stage,
-  GDS, revision, views, sign-off runs and own checks are still to be
-  read; until a whole run of the trunk rule passes sign-off, release
-  1.0 stays at f6b421e without it.
+- **Run 17 not ended**: its build folder was lost with the session
+  after the third repair round, so its skew stage, GDS, revision,
+  views, sign-off runs and own checks were never read. The RTL checks
+  (xcheck, resets, mutant-proof) had passed at 15:34.
 - **Global route reads 0.146 ns worse** with the trunk rule (section
   3), the routed database after two repair rounds 0.37 ns worse
   than run 16's at the same point (-0.316 ns against +0.057 ns), and
   after the third -0.019 ns setup and -0.001 ns hold (run 16: +0.108,
-  +0.030). Unless the skew stage closes it, the next step is to take
-  the rule out again, or to
-  find why the lanes' clock arrivals moved against the lane-to-lane
-  paths, before any further whole run.
+  +0.030). The rule was taken out again after this run (commit
+  9165b37), without a trace of why the lanes' clock arrivals moved
+  against the lane-to-lane paths; run 18 builds the flow without it.
 - **CI time**: a listed miss after three attempts (section 4).
 - **Utilization**: a listed miss after three attempts
   (``runs/route_run15.rst``, section 5).
