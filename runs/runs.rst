@@ -41,6 +41,8 @@ Run  Commit   Stage        WNS     TNS     Hold    Overflow  DRC     Area (um2) 
 17   5c18811  global rt.   -0.536  -21.67  -0.126  0         \-      2,179,828   route_run17.rst
 17r  5c18811  repair       -0.019  -0.02   -0.001  \-        \-      \-          route_run17.rst
 17p  \-       global rt.   -0.657  -14.33  -0.232  0         \-      2,177,255   route_run17.rst
+18   9165b37  global rt.   -0.390  -8.63   -0.131  0         \-      2,179,267   route_run18.rst
+18a  b9c6278  global rt.   -0.536  -21.67  -0.126  0         \-      2,179,828   route_run18.rst
 ===  =======  ===========  ======  ======  ======  ========  ======  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -125,3 +127,10 @@ had not ended when the rows were written. Row 17p
 is the third placement trial, the second placement made incremental
 (which the placer skipped, so the read registers moved alone), taken
 to global route; kept out of the flow.
+
+Run 18 is ``make -j3 signoff`` at commit 9165b37 from an empty build
+folder, the flow with the trunk's rule taken out again
+(``runs/route_run18.rst``); row 18 holds its global-route figures until
+its later stages are read. Row 18a is the global-route stage of commit
+b9c6278 (the trunk's rule) on run 18's tree-stage database, which
+repeats run 17's global route.

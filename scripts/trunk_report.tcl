@@ -7,11 +7,16 @@
 # the environment.
 #   DATABASE=routed.odb SPEF=routed_slow.spef [OUT=FILE]
 #   openroad -exit scripts/trunk_report.tcl
+# SPEF=global_route reads a globally routed database with the global
+# router's parasitics instead. REGISTERS="NAME ..." also gives the clock
+# arrival and tap of each named register.
 # The trunk is every net driven by clk_root, clk_trunk_* and clk_hub_*
 # (flow/scripts/cts.tcl). For each it gives the non-default rule, the
 # routed length on each layer, the arrival and slew at the slow corner
 # at the driver and at each load, and the worst arrival and slew at the
-# tap buffers' inputs, where the trees below the taps begin. It compares
+# tap buffers' inputs, where the trees below the taps begin, and the
+# clock arrival at the register clock pins of each unit (each seed lane
+# apart) and of each tap's sinks. It compares
 # a database routed with the trunk's rule against one routed without
 # it; the flow does not use this script.
 foreach name {DATABASE SPEF FLOW_HOME PDK_ROOT} {
@@ -21,6 +26,9 @@ foreach name {DATABASE SPEF FLOW_HOME PDK_ROOT} {
     }
 }
 foreach name {DATABASE SPEF} {
+    if {$name eq "SPEF" && $::env(SPEF) eq "global_route"} {
+        continue
+    }
     if {![file exists $::env($name)]} {
         puts "trunk_report: no file $::env($name)"
         exit 2
@@ -30,7 +38,15 @@ foreach name {DATABASE SPEF} {
 read_db $::env(DATABASE)
 source [file join [file dirname [info script]] slow_timing.tcl]
 read_slow_timing
-read_spef $::env(SPEF)
+if {$::env(SPEF) eq "global_route"} {
+    if {![grt::have_routes]} {
+        puts "trunk_report: $::env(DATABASE) holds no global route"
+        exit 2
+    }
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(SPEF)
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -119,6 +135,85 @@ foreach net [$block getNets] {
     }
 }
 puts $out [format "worst tap input: arrival %.3f ns, slew %.3f ns (slow corner)" $tap_arrival $tap_slew]
+
+# ================================================================== arrivals by unit and by tap
+# A register's unit is its seed lane (gen_lane[N]) or its first level of
+# hierarchy; its tap is the tap buffer found by walking its clock net's
+# drivers up the tree, through each gate's CLK and each buffer's A.
+proc tap_of {iterm} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {[string match clk_tap_* [$inst getName]]} {
+            return [$inst getName]
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return none
+        }
+    }
+    return none
+}
+
+proc add_arrival {table key arrival} {
+    upvar $table figures
+    if {![info exists figures($key)]} {
+        set figures($key) [list 0 0.0 $arrival $arrival]
+    }
+    lassign $figures($key) count sum low high
+    set figures($key) [list [incr count] [expr {$sum + $arrival}] [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+}
+
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        continue
+    }
+    set name [get_full_name $pin]
+    if {[regexp {^gen_lane\[([0-9]+)\]} $name -> lane]} {
+        set unit "lane $lane"
+    } else {
+        set unit [lindex [split $name "./"] 0]
+    }
+    add_arrival by_unit $unit $arrival
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    add_arrival by_tap [tap_of [$inst findITerm [get_property $pin lib_pin_name]]] $arrival
+}
+
+if {[info exists ::env(REGISTERS)]} {
+    puts $out ""
+    puts $out [format "%-56s %9s  %s" register arrival tap]
+    foreach name $::env(REGISTERS) {
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} {
+            puts $out [format "%-56s %9s  %s" $name "not found" ""]
+            continue
+        }
+        set pin [get_pins -of_objects $cell -filter "is_clock==1"]
+        set inst [sta::sta_to_db_inst $cell]
+        set tap [tap_of [$inst findITerm [get_property $pin lib_pin_name]]]
+        puts $out [format "%-56s %9.3f  %s" $name [get_property $pin arrival_max_rise] $tap]
+    }
+}
+
+foreach {title table} {unit by_unit tap by_tap} {
+    puts $out ""
+    puts $out [format "%-24s %7s %9s %9s %9s" "clock pins by $title" count earliest mean latest]
+    foreach key [lsort -dictionary [array names $table]] {
+        lassign [set ${table}($key)] count sum low high
+        puts $out [format "%-24s %7d %9.3f %9.3f %9.3f" $key $count $low [expr {$sum / $count}] $high]
+    }
+}
 if {$out ne "stdout"} {
     close $out
     puts [exec cat $::env(OUT)]

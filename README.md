@@ -68,7 +68,7 @@ run 18 builds that flow whole (see the run table).
 | DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | f6b421e, run 16 sign-off |
 | NWell rules between back-to-back SRAMs, merged GDS (own wells check) | no marker | none (NW.b, NW.b1, NW.f1), both revisions; the facing NWells are one net (VDD), 2.18 um apart | f6b421e, run 16 GDS (`make wells` by hand at ece980d) |
 | ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3; run 16 repeated the rounds file for file) | f6b421e, run 16 |
-| CI time | about 20 minutes | 36.3 minutes (2,178 s) at 57ecfa6, **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
+| CI time | about 20 minutes | 41.5 minutes (2,491 s) at b9c6278, the latest landing with a CI figure (30.3 minutes at 5c18811, 36.3 at 57ecfa6), **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | b9c6278, 5c18811 and 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
 
 **Release 1.0** is commit f6b421e: run 16 built it whole from an empty
 build folder by one `make signoff`. The files that its stages read are
@@ -139,7 +139,10 @@ stage but lost 0.28 or 0.16 ns of setup at global route, and both were
 kept out (`doc/verification.rst`, section 10). A third, the second placement
 made incremental, saved no time (the placer skipped it with every cell
 placed) and lost 0.12 ns at global route (`runs/route_run17.rst`,
-section 4). `make wells` runs the
+section 4). In run 18 at eight threads the stage's two global
+placements took 16 of its 25 minutes and its repair 6, so ending CI's
+flow after global placement would still miss the aim
+(`runs/route_run18.rst`, section 5). `make wells` runs the
 kit's NWell rules on a merged GDS (`doc/verification.rst`, section 12). `make
 place` builds up to placement, `make gds` the routed database and GDS,
 `make eco-revision` the 138 MHz revision from the 133 MHz final
