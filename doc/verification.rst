@@ -641,8 +641,14 @@ global route then read -0.667 ns setup (TNS -23.2 ns) against run 16's
 timing weights (which drops its two timing-driven repair passes) took
 the stage to 22 minutes at four threads, and global route to -0.551 ns
 (TNS -22.4 ns). In both the tree stage read better and global route
-worse. The stage stays as it was, and CI time stays a listed miss:
-36 minutes at 57ecfa6.
+worse. A second placement made incremental was skipped by the placer,
+since every cell was placed, and global route lost 0.12 ns
+(``runs/route_run17.rst``, section 4). At eight threads in run 18 the
+two placements took 16 of the stage's 25 minutes and its repair 6, so a
+CI flow that ended after global placement would still take near 30
+minutes (``runs/route_run18.rst``, section 5). The stage stays as it
+was, and CI time stays a listed miss: 41.5 minutes at b9c6278, 36 at
+57ecfa6.
 
 11 RTL Assertion
 ================

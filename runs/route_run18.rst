@@ -12,8 +12,8 @@ Run 18 is ``make -j3 signoff THREADS=8 SIGNOFF_ARGS=--record`` at commit
 empty. It builds the flow after the clock trunk's rule was taken out
 again (run 17, ``runs/route_run17.rst``), with the routing steps that
 the detailed-route stage, the repair rounds and the clock skew stage
-now share. This record is written in parts as the stages end; a
-section says which stages it covers.
+now share. This record is written in parts as the stages end; this
+part covers the stages up to the third repair round.
 
 1 Changes Against Run 16
 ========================
@@ -42,6 +42,10 @@ synthesis, floorplan, scan, grid       20:34     3         2.7
 placement                              20:59     25        27.4
 tree                                   21:03     4         3.0
 global route and repair                21:11     7         6.1
+detailed route                         21:53     43        46.9
+repair round 1                         22:39     45        48.8
+repair round 2                         23:09     31        38.0
+repair round 3                         23:21     12        14.1
 =====================================  ========  ========  ==========
 
 3 Figures of the Ended Stages
@@ -59,6 +63,31 @@ global route: setup WNS                     -0.390 ns   -0.390 ns
 global route: setup TNS                     -8.625 ns   -8.625 ns
 global route: hold WNS, fast corner         -0.131 ns   -0.131 ns
 ==========================================  ==========  ==========
+
+The detailed-route stage, now through ``route_changes.tcl``, needed two
+antenna rounds as in run 14 and left 0 router and 0 antenna
+violations. The repair rounds then read as in runs 14 to 16, on the
+flow's extraction of each corner as sign-off makes it:
+
+==========================  ==========  ==========  ==========
+Figure (flow's reports)     Round 1     Round 2     Round 3
+==========================  ==========  ==========  ==========
+setup WNS before, slow      -2.338 ns   -0.167 ns   +0.057 ns
+setup WNS after, slow       -0.167 ns   +0.057 ns   +0.108 ns
+setup TNS after, slow       -0.335 ns   0           0
+hold WNS after, fast        +0.024 ns   +0.023 ns   +0.030 ns
+hold WNS after, slow        +0.109 ns   +0.099 ns   +0.105 ns
+cells added or resized      361         172         33
+strong buffers, long nets   99          128         12
+buffers made strong         9           35          1
+registers clocked earlier   11          0           0
+antenna rounds              3           2           0
+==========================  ==========  ==========  ==========
+
+Every figure equals run 14's, which runs 15 and 16 repeated
+(``runs/route_run14.rst``), so taking the trunk's rule out again and
+routing the detailed-route stage through the shared steps gave back
+the flow of release 1.0.
 
 4 The Trunk Rule at Global Route
 ================================
@@ -129,7 +158,10 @@ was not made a fourth attempt. The function checks of CI
 6 Misses and Next
 =================
 
-- **Run 18 not ended in this part**: detailed route and all later
+- **Run 18 not ended in this part**: the skew stage and all later
   stages, the views, the sign-off runs and the own checks are to come.
+- ``flow/scripts/eco.tcl`` and ``flow/scripts/early_sinks.tcl`` still
+  repeat the legalisation of new cells (15 lines, which differ in how a
+  changed cell is told); the flow was not changed while run 18 read it.
 - **Utilization** and **CI time**: listed misses after three attempts
   each, now also rows of ``signoff/pending``.
