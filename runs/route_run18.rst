@@ -13,7 +13,7 @@ empty. It builds the flow after the clock trunk's rule was taken out
 again (run 17, ``runs/route_run17.rst``), with the routing steps that
 the detailed-route stage, the repair rounds and the clock skew stage
 now share. This record is written in parts as the stages end; this
-part covers the stages up to the third repair round.
+part covers the stages up to the 133 MHz GDS.
 
 1 Changes Against Run 16
 ========================
@@ -46,7 +46,12 @@ detailed route                         21:53     43        46.9
 repair round 1                         22:39     45        48.8
 repair round 2                         23:09     31        38.0
 repair round 3                         23:21     12        14.1
+clock skew stage                       23:33     12        \-
+final database, 133 MHz GDS            23:35     2         \-
 =====================================  ========  ========  ==========
+
+The 133 MHz GDS stood 3 hours 4 minutes after the start (run 16: 3 hours
+24 minutes).
 
 3 Figures of the Ended Stages
 =============================
@@ -88,6 +93,22 @@ Every figure equals run 14's, which runs 15 and 16 repeated
 (``runs/route_run14.rst``), so taking the trunk's rule out again and
 routing the detailed-route stage through the shared steps gave back
 the flow of release 1.0.
+
+The clock skew stage buffered three early registers, as in run 15, and
+the final stage reads as in run 16:
+
+==========================================  ==========  ==========
+Figure (flow's reports, slow corner)        Run 16      Run 18
+==========================================  ==========  ==========
+skew stage: clock skew before, after        0.617,      0.617,
+                                            0.504 ns    0.504 ns
+skew stage: latest clock sink               2.930 ns    2.930 ns
+final, 7.519 ns: setup WNS                  +0.108 ns   +0.108 ns
+final, 7.519 ns: hold WNS, fast and slow    +0.030,     +0.030,
+                                            +0.105 ns   +0.105 ns
+final, 7.246 ns: setup WNS, TNS             -0.165,     -0.165,
+                                            -2.607 ns   -2.607 ns
+==========================================  ==========  ==========
 
 4 The Trunk Rule at Global Route
 ================================
@@ -158,8 +179,8 @@ was not made a fourth attempt. The function checks of CI
 6 Misses and Next
 =================
 
-- **Run 18 not ended in this part**: the skew stage and all later
-  stages, the views, the sign-off runs and the own checks are to come.
+- **Run 18 not ended in this part**: the ECO revision, the views, the
+  sign-off runs and the own checks are to come.
 - ``flow/scripts/eco.tcl`` and ``flow/scripts/early_sinks.tcl`` still
   repeat the legalisation of new cells (15 lines, which differ in how a
   changed cell is told); the flow was not changed while run 18 read it.
