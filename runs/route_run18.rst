@@ -12,8 +12,11 @@ Run 18 is ``make -j3 signoff THREADS=8 SIGNOFF_ARGS=--record`` at commit
 empty. It builds the flow after the clock trunk's rule was taken out
 again (run 17, ``runs/route_run17.rst``), with the routing steps that
 the detailed-route stage, the repair rounds and the clock skew stage
-now share. This record is written in parts as the stages end; this
-part covers the stages up to the 133 MHz GDS.
+now share. The record was written in parts as the stages ended. The
+machine was shut down at about 01:30, while the 138 MHz revision's
+sign-off run, the views and the own checks were still running, and the
+build folder under ``/var/cache`` was lost with it: what had not been
+read by then is listed in section 6 as not read.
 
 1 Changes Against Run 16
 ========================
@@ -48,10 +51,16 @@ repair round 2                         23:09     31        38.0
 repair round 3                         23:21     12        14.1
 clock skew stage                       23:33     12        \-
 final database, 133 MHz GDS            23:35     2         \-
+ECO round 1 (138 MHz)                  23:48     13        \-
+ECO round 2                            00:02     14        \-
+ECO round 3                            00:14     12        \-
+ECO round 4                            00:28     14        \-
 =====================================  ========  ========  ==========
 
 The 133 MHz GDS stood 3 hours 4 minutes after the start (run 16: 3 hours
-24 minutes).
+24 minutes). The 133 MHz sign-off run started beside the ECO rounds
+after the GDS; its DRC took 4,209 s, and its verdict was read before
+01:00.
 
 3 Figures of the Ended Stages
 =============================
@@ -176,11 +185,38 @@ global placement (which the specification allows) would save about
 was not made a fourth attempt. The function checks of CI
 (``make ci-function``, four threads) took 11.2 minutes beside the run.
 
-6 Misses and Next
+6 Sign-off, and What Was Not Read
+==================================
+
+``signoff run signoff/ztf_engine.toml --record`` inside the run gave
+**SIGNOFF PASS** for the 133 MHz configuration with 28 checks passed:
+setup +0.107939 ns and hold +0.030038 ns, power 48.463 mW on the
+workload, standard-cell area 1.0225e6 um2, DRC and LVS passed, each
+equal to run 16. The ``runs/signoff.csv`` that ``--record`` wrote was
+the committed file byte for byte. Run 16 passed 29: the worktree of
+run 18 lay under ``/var/cache``, with no copy of the locked limits
+beside the repository, so the sign-off command printed the lock check
+as not applicable instead of comparing it. A whole run is therefore
+made in a clone under ``/work`` (run 19).
+
+The ECO rounds read -0.034 ns (119 cells), +0.033 ns (11), +0.001 ns
+(2) at 7.246 ns after rounds 1 to 3, as in run 15; round 4's report was
+not read. Not read before the build folder was lost, and so not
+claimed for run 18: the 138 MHz sign-off run, the views of both
+revisions and their read-back, the wells check and the own checks
+(scan shift on the final netlist, clock report of both revisions,
+current density, clock power, targets), the exit code of ``make
+signoff`` and the run's total time. The layout picture of run 18's final
+DEF (``scripts/layout_picture.py``) was byte for byte the committed
+``runs/layout_routed_run15.png``.
+
+7 Misses and Next
 =================
 
-- **Run 18 not ended in this part**: the ECO revision, the views, the
-  sign-off runs and the own checks are to come.
+- **Run 18 not ended**: its 138 MHz sign-off, views and own checks are
+  unread (section 6). Run 19 (``runs/route_run19.rst``) builds commit
+  ae68b4d, whose stage inputs are those of 9165b37, whole in a clone
+  under ``/work``.
 - ``flow/scripts/eco.tcl`` and ``flow/scripts/early_sinks.tcl`` still
   repeat the legalisation of new cells (15 lines, which differ in how a
   changed cell is told); the flow was not changed while run 18 read it.

@@ -43,6 +43,7 @@ Run  Commit   Stage        WNS     TNS     Hold    Overflow  DRC     Area (um2) 
 17p  \-       global rt.   -0.657  -14.33  -0.232  0         \-      2,177,255   route_run17.rst
 18   9165b37  global rt.   -0.390  -8.63   -0.131  0         \-      2,179,267   route_run18.rst
 18a  b9c6278  global rt.   -0.536  -21.67  -0.126  0         \-      2,179,828   route_run18.rst
+18f  9165b37  skew, GDS    +0.108  0       +0.030  \-        0       not read    route_run18.rst
 ===  =======  ===========  ======  ======  ======  ========  ======  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -133,4 +134,7 @@ folder, the flow with the trunk's rule taken out again
 (``runs/route_run18.rst``); row 18 holds its global-route figures until
 its later stages are read. Row 18a is the global-route stage of commit
 b9c6278 (the trunk's rule) on run 18's tree-stage database, which
-repeats run 17's global route.
+repeats run 17's global route. Row 18f is run 18's final stage at
+7.519 ns, which equals row 16; its area was not read before the machine
+was shut down and the build folder lost, nor were the 138 MHz
+revision's sign-off, the views and the own checks.

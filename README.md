@@ -38,8 +38,14 @@ folder: its routed clock skew before the repair rounds was 0.560 ns
 (run 14: 0.611), but global route read -0.536 ns (run 16: -0.390) and
 the third repair round -0.019 ns setup and -0.001 ns hold (run 16:
 +0.108, +0.030). The trunk's rule was taken out again after run 17, and
-the detailed-route stage now shares the repair stages' routing steps;
-run 18 builds that flow whole (see the run table).
+the detailed-route stage now shares the repair stages' routing steps
+(commit 9165b37). Run 18 (`runs/route_run18.rst`) built that flow from
+an empty build folder: every stage up to the 133 MHz GDS gave run 16's
+figures to the last digit, and its 133 MHz sign-off run gave SIGNOFF
+PASS with run 16's figures, but the machine was shut down before its
+138 MHz sign-off, views and own checks were read. Run 19
+(`runs/route_run19.rst`) builds the same stage inputs whole again in a
+clone whose sign-off compares the locked limits.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
