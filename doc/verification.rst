@@ -557,8 +557,16 @@ code 1.
 10.1 Steps
 ----------
 
-``.ci/run`` is the entry point of CI. It fails at once when a tool is
-missing from ``PATH``, or when ``FLOW_HOME`` or ``PDK_ROOT`` is not set. It
+``.ci/run`` is the entry point of CI. It installs from Debian's
+packages any of the command-line tools that the tests call (make,
+coreutils, diffutils, findutils, grep, sed, mawk) that is missing, and
+fails when that install fails. The EDA tools, ORFS and the kit come
+with the machine and no package registry supplies them in the versions
+the flow is built on, so ``.ci/run`` only checks them: it fails at once
+when one is missing from ``PATH``, or when ``FLOW_HOME`` or ``PDK_ROOT``
+is not set. The install step was run here only with a made-up package
+name and ``apt-get`` replaced by ``echo`` (it named that package alone);
+on this machine every package is present, so CI has not yet run it. It
 then runs ``make ci`` and prints its exit code and run time. Nothing is
 kept from one run to the next. ``make ci`` runs the two halves listed
 below side by side as two make jobs, four threads each.
