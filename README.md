@@ -130,25 +130,12 @@ The test command, which CI runs:
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation, the four-state run and the reset hazard check,
 and beside them the flow through placement, the floorplan check and
-`signoff run --early` on the placed database, four threads each. It took
-36.3 minutes (2,178 s) in CI at commit 57ecfa6, above the aim of about
-20 minutes, and 19.6 minutes (1,176 s) at commit 8315074, before the RTL
-change of d8858e4. In a clean clone of commit 6dcc1e7 with an empty
-HOME on this machine, otherwise idle, `.ci/run` passed in 35 minutes 46
-seconds (2,146 s), of which the placement stage took 30 minutes at four
-threads, using about 1.3 cores for most of it (its repair steps); in
-run 13, before the RTL change, the stages from synthesis to placement
-took 20 minutes at eight threads. Placement is where CI's time goes:
-its two global placements and repair. One placement instead of two, or
-a first placement without timing weights, saved about 8 minutes of the
-stage but lost 0.28 or 0.16 ns of setup at global route, and both were
-kept out (`doc/verification.rst`, section 10). A third, the second placement
-made incremental, saved no time (the placer skipped it with every cell
-placed) and lost 0.12 ns at global route (`runs/route_run17.rst`,
-section 4). In run 18 at eight threads the stage's two global
-placements took 16 of its 25 minutes and its repair 6, so ending CI's
-flow after global placement would still miss the aim
-(`runs/route_run18.rst`, section 5). `make wells` runs the
+`signoff run --early` on the placed database, four threads each. The
+latest CI figure is 41.5 minutes (2,491 s, commit b9c6278), against the
+aim of about 20. Placement takes most of it: its two global
+placements and its repair steps, which run on about one core. The
+three attempts to shorten it, and why each was kept out, are in
+`doc/verification.rst`, section 10. `make wells` runs the
 kit's NWell rules on a merged GDS (`doc/verification.rst`, section 12). `make
 place` builds up to placement, `make gds` the routed database and GDS,
 `make eco-revision` the 138 MHz revision from the 133 MHz final
