@@ -50,7 +50,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.hash
 route: $(BUILD)/routed.odb
 
 # ================================================================== timing repair on the routed database
-ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO_INPUTS = $(BUILD)/routed.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/placement_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco.hash: $(BUILD)/routed.odb FORCE
 	@$(call hash_inputs,$(ECO_INPUTS),eco,THREADS=$(BACKEND_THREADS) ECO_USEFUL_SKEW=1)
@@ -63,7 +63,7 @@ eco: $(BUILD)/eco.odb
 
 # A second round on the first one's routed and extracted result, with
 # sizing and strong buffers only.
-ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO2_INPUTS = $(BUILD)/eco.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/placement_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco2.hash: $(BUILD)/eco.odb FORCE
 	@$(call hash_inputs,$(ECO2_INPUTS),eco2,THREADS=$(BACKEND_THREADS) ECO_USEFUL_SKEW=1)
@@ -82,7 +82,7 @@ eco2: $(BUILD)/eco2.odb
 # round took its setup from -0.131 to -0.001 ns in 22 minutes at four
 # threads. Every round also clocks earlier the registers that launch
 # failing paths, within their own inputs' slack (useful_skew.tcl).
-ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
+ECO3_INPUTS = $(BUILD)/eco2.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/placement_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 $(STAMPS)/eco3.hash: $(BUILD)/eco2.odb FORCE
 	@$(call hash_inputs,$(ECO3_INPUTS),eco3,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=0.1 ECO_USEFUL_SKEW=1)
@@ -97,7 +97,7 @@ eco3: $(BUILD)/eco3.odb
 # A buffer ahead of each register that the tree clocks more than 0.55 ns
 # before the latest clock sink (early_sinks.tcl); only the new buffers'
 # clock nets are routed again.
-SKEW_INPUTS = $(BUILD)/eco3.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl flow/scripts/route_changes.tcl flow/scripts/early_sinks.tcl $(SDC_FILE)
+SKEW_INPUTS = $(BUILD)/eco3.odb flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/useful_skew.tcl flow/scripts/extract.tcl flow/scripts/route_changes.tcl flow/scripts/placement_changes.tcl flow/scripts/early_sinks.tcl $(SDC_FILE)
 
 $(STAMPS)/skew.hash: $(BUILD)/eco3.odb FORCE
 	@$(call hash_inputs,$(SKEW_INPUTS),skew,THREADS=$(BACKEND_THREADS) SKEW_TARGET=0.55)
@@ -171,7 +171,7 @@ ECO_RUN    = THREADS=$(BACKEND_THREADS) BUILD=$(ECO_BUILD) REPORT_DIR=$(ECO_BUIL
              ECO_BUFFER_PERCENT=1 ECO_SETUP_MARGIN=0.1
 
 ECO_SCRIPTS = flow/scripts/load.tcl flow/scripts/parasitics.tcl flow/scripts/port_buffers.tcl flow/scripts/useful_skew.tcl \
-              flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
+              flow/scripts/regions.tcl flow/scripts/route_changes.tcl flow/scripts/placement_changes.tcl flow/scripts/extract.tcl flow/scripts/eco.tcl $(SDC_FILE)
 
 # Every round sizes cells and puts strong buffers on slow routed nets
 # only. On run 11b's final database a first round with repair_design

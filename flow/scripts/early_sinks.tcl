@@ -22,6 +22,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/parasitics.tcl
 source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 source $::env(FLOW_DIR)/scripts/route_changes.tcl
+source $::env(FLOW_DIR)/scripts/placement_changes.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -84,10 +85,7 @@ puts $summary [format "%-30s %10.3f ns" "before earliest register" [lindex $sink
 puts $summary [format "%-30s %10.3f ns" "before skew" [expr {$latest - [lindex $sinks 0 1]}]]
 
 # ================================================================== snapshot
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [cell_snapshot $block]
 
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -149,23 +147,7 @@ if {$buffered > 0} {
 
 # ================================================================== legalisation
 # Only the new buffers move.
-set changed {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        if {[$inst getPlacementStatus] ne "FIRM"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+legalise_changes $block $before
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 

@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/scripts/regions.tcl
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 source $::env(FLOW_DIR)/scripts/route_changes.tcl
+source $::env(FLOW_DIR)/scripts/placement_changes.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -50,10 +51,7 @@ report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap
 # ================================================================== snapshot
 # Every cell's master and place before the repair. Only cells that the
 # repair adds or resizes may move, and only their nets are routed again.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [cell_snapshot $block]
 
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -288,25 +286,7 @@ dict for {name master} $hold_cells {
 }
 
 # ================================================================== legalisation
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] ne "FIRM"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
+set changed [legalise_changes $block $before]
 global_connect
 
 # Nets on a new, resized or moved cell, and the clock nets of registers
