@@ -14,7 +14,9 @@ the commits between changed only records and the README. Run 18's
 build folder was lost before its 138 MHz sign-off, views and own checks
 were read (``runs/route_run18.rst``, section 6), and its worktree had
 no copy of the locked limits beside it, so its lock check was not
-compared. This record is written in parts as the stages end.
+compared. Run 19 ended after 2 hours 56 minutes with **SIGNOFF PASS for
+both configurations**, the lock compared, and every own check passing
+but the target check's utilization, a listed miss.
 
 1 Time Line
 ===========
@@ -38,10 +40,23 @@ repair round 2                         02:41     19        31
 repair round 3                         02:50     9         12
 clock skew stage                       02:57     7         12
 final database, 133 MHz GDS            02:58     1         2
+ECO round 1 (138 MHz)                  03:05     7         13
+ECO round 2                            03:14     9         14
+ECO round 3                            03:21     7         12
+ECO round 4                            03:28     7         14
+138 MHz final database and GDS         03:29     1         \-
+views of both revisions, read back     03:33     4         \-
+133 MHz sign-off run (02:58 on)        03:36     38        \-
+138 MHz sign-off run (03:30 on)        04:09     39        \-
+own checks, end of ``make signoff``    04:12     3         \-
 =====================================  ========  ========  ==========
 
 The 133 MHz GDS stood 1 hour 42 minutes after the start (run 18: 3 hours
-4 minutes).
+4 minutes), and ``make signoff`` ended after 2 hours 56 minutes (run 16:
+5 hours 58 minutes). The RTL checks (``make xcheck``, ``make resets``,
+``make mutant-proof``) ran beside the flow from 01:16 to 01:21. The
+kit's DRC took 2,250 s of the 133 MHz sign-off run and 2,353 s of the
+138 MHz one.
 
 2 Figures of the Ended Stages
 =============================
@@ -93,9 +108,60 @@ their reports came out byte for byte equal to run 19's. The 138 MHz
 revision's rounds, which call the same procedures, were not run again
 at the new commit in this check.
 
-4 Misses and Next
+4 Sign-off and Own Checks
+=========================
+
+Both sign-off runs of ``make signoff`` passed, with the lock compared
+against the locked limits this time (run 18: not applicable):
+
+.. code-block:: text
+
+   SIGNOFF PASS ztf_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ztf_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Their ``--record`` left ``runs/signoff.csv`` byte for byte as committed.
+The figures are run 16's:
+
+==========================================  ==============  ==============
+Figure (sign-off command)                   133 MHz         138 MHz ECO
+==========================================  ==============  ==============
+setup slack, slow corner                    +0.107939 ns    +0.033414 ns
+hold slack, fast corner                     +0.030038 ns    +0.030458 ns
+power on the workload, typical corner       48.463 mW       51.028 mW
+clock network power                         24.756 mW       25.813 mW
+static IR drop, worst rail (VSS)            1.18%           1.23%
+clock pin slew, typical corner              121.3 ps        121.3 ps
+standard-cell area                          1,022,549 um2   1,024,880 um2
+utilization (sign-off's figure)             58.26%          58.32%
+router violations, DRC markers              0, 0            0, 0
+frozen check                                \-              5 of 5
+==========================================  ==============  ==============
+
+Every own check of ``make signoff`` passed but one, as in run 16 (the
+status file reads thirteen zeros and a 2): the four-state run, the
+reset hazard check (86 runs in four cases), the proofs of the four
+surviving mutants, the wells check on both merged GDS (no NW.b, NW.b1
+or NW.f1 marker), the views of both revisions with their read-back,
+the scan shift through all eight chains of the final netlist, the
+clock report of both revisions (insertion 2.930 ns, skew 0.504 ns,
+SRAMs early 0.140 and 0.142 ns), the current density and the clock
+power report. The target check failed on utilization alone (58.3%
+against 53 +- 3%), a listed miss after three attempts
+(``runs/route_run15.rst``, section 5); its seven other targets passed,
+the ECO cells among them (115 of 56,376, 0.20%). ``make signoff``
+therefore exited 2. The layout picture of run 19's final DEF
+(``scripts/layout_picture.py``) is byte for byte
+``runs/layout_routed_run15.png``. The verdict lines, the own checks'
+lines and the release runs are in ``runs/run19_make_signoff_excerpt.txt``.
+
+5 Misses and Next
 =================
 
-- Run 19 had not ended when this part was written: the 138 MHz
-  revision, both sign-off runs, the views and the own checks were still
-  to come.
+- **Utilization** (58.3% against 53 +- 3%) and **CI time** (41.5
+  minutes at b9c6278 against about 20) stay listed misses after three
+  attempts each, as rows of ``signoff/pending``.
+- The stricter antenna deck was not run on run 19's GDS; its figure
+  stays run 15's.
+- The repair rounds' estimate bias (``runs/route_run15.rst``) is
+  unchanged: the revision's rounds still walk -0.034, +0.033, +0.001,
+  +0.033 ns.

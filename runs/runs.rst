@@ -44,6 +44,8 @@ Run  Commit   Stage        WNS     TNS     Hold    Overflow  DRC     Area (um2) 
 18   9165b37  global rt.   -0.390  -8.63   -0.131  0         \-      2,179,267   route_run18.rst
 18a  b9c6278  global rt.   -0.536  -21.67  -0.126  0         \-      2,179,828   route_run18.rst
 18f  9165b37  skew, GDS    +0.108  0       +0.030  \-        0       not read    route_run18.rst
+19   ae68b4d  all, GDS     +0.108  0       +0.030  \-        0       2,192,842   route_run19.rst
+19e  ae68b4d  ECO, GDS     +0.033  0       +0.030  \-        0       2,195,174   route_run19.rst
 ===  =======  ===========  ======  ======  ======  ========  ======  ==========  ===============
 
 The area of run 1 is the standard-cell area of the five-lane netlist with
@@ -138,3 +140,11 @@ repeats run 17's global route. Row 18f is run 18's final stage at
 7.519 ns, which equals row 16; its area was not read before the machine
 was shut down and the build folder lost, nor were the 138 MHz
 revision's sign-off, the views and the own checks.
+
+Run 19 is ``make -j3 signoff`` at commit ae68b4d, whose stage inputs
+are those of 9165b37, in a fresh clone under ``/work`` with an empty
+build folder (``runs/route_run19.rst``): every stage from synthesis to
+both revisions' GDS, views, both sign-off runs (SIGNOFF PASS, lock
+compared) and the own checks, in 2 hours 56 minutes. Rows 19 and 19e
+are the flow's final stages at 7.519 and 7.246 ns; they equal rows 16
+and 16e.

@@ -10,70 +10,63 @@ buffers for a Level-1 accept, which streams eight events out on a 32-bit
 valid/ready port. It is one flat IHP SG13G2 block with 15 SRAM macros, built
 for 133 MHz with a 138 MHz timing-ECO revision.
 
-![Routed engine, run 15 (the same layout as run 16, release 1.0): the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run15.png)
+![Routed engine, run 15 (runs 16 and 19 drew the same picture): the SRAM columns west and east with their names, placed cells in blue, signal pins in red on the west (segment bus), south (APB, scan) and east (trigger, readout) edges](runs/layout_routed_run15.png)
 
 ## Targets and results
 
 The table holds each target of the specification against the latest
-measured figure, with the commit and run that gave it. Run 16
-(`runs/route_run16.rst`) is `make -j3 signoff THREADS=8 SIGNOFF_ARGS=--record`
-at commit f6b421e in a fresh clone whose build folder was empty: it
+measured figure, with the commit and run that gave it. Run 19
+(`runs/route_run19.rst`) is `make -j3 signoff THREADS=8 SIGNOFF_ARGS=--record`
+at commit ae68b4d in a fresh clone whose build folder was empty: it
 built every stage from synthesis to both revisions' GDS, the 138 MHz
 revision's four ECO rounds, the views of both revisions, both sign-off
-runs and the own checks in one run of 5 hours 58 minutes. Every stage came out as in
-runs 14 and 15, which had built the same files in two parts (commit
-546d25e; `runs/route_run15.rst`): the reports, final DEF, netlists and
-views are the same. **Both configurations gave SIGNOFF PASS in run 16**:
-`signoff/ztf_engine.toml` (133 MHz, 29 checks passed) and
+runs and the own checks in one run of 2 hours 56 minutes. **Both
+configurations gave SIGNOFF PASS in run 19**: `signoff/ztf_engine.toml`
+(133 MHz, 29 checks passed, the lock among them) and
 `signoff/ztf_engine_eco.toml` (138 MHz ECO revision, 30 passed, the
 frozen check among them); `runs/signoff.csv` holds their figures
-(excerpt `runs/run16_make_signoff_excerpt.txt`). Every own check of the
+(excerpt `runs/run19_make_signoff_excerpt.txt`). Every own check of the
 run passed but one: the target check misses routed utilization
 (58.3% against 53 +- 3%), so `make signoff` as a whole fails, and that
-target stays a listed miss after three attempts. Release 1.0 is stated
-below. Commits after f6b421e changed the flow (the clock trunk's rule,
-commit 99006f7, and the repair stages' shared routing steps, d5ee431);
-run 17 (`runs/route_run17.rst`) built them whole from an empty build
-folder: its routed clock skew before the repair rounds was 0.560 ns
-(run 14: 0.611), but global route read -0.536 ns (run 16: -0.390) and
-the third repair round -0.019 ns setup and -0.001 ns hold (run 16:
-+0.108, +0.030). The trunk's rule was taken out again after run 17, and
-the detailed-route stage now shares the repair stages' routing steps
-(commit 9165b37). Run 18 (`runs/route_run18.rst`) built that flow from
-an empty build folder: every stage up to the 133 MHz GDS gave run 16's
-figures to the last digit, and its 133 MHz sign-off run gave SIGNOFF
-PASS with run 16's figures, but the machine was shut down before its
-138 MHz sign-off, views and own checks were read. Run 19
-(`runs/route_run19.rst`) builds the same stage inputs whole again in a
-clone whose sign-off compares the locked limits.
+target stays a listed miss after three attempts. Every figure equals
+that of run 16, which built release 1.0 (commit f6b421e) the same way.
+The flow of ae68b4d differs from release 1.0's in the detailed-route
+stage, which now calls the routing steps that the repair rounds share
+(commit 9165b37; `runs/route_run18.rst`). Commit 9b0f7d9 then moved
+the repair rounds' and the skew stage's legalisation into one file;
+run again on run 19's routed database, the three repair rounds, the
+skew stage, the revision's four rounds and both final databases came
+out byte for byte as in run 19 (`runs/route_run19.rst`, section 3).
+The clock trunk's non-default rule was tried in run 17 and is kept out
+(`runs/route_run17.rst`, `runs/route_run18.rst`, section 4).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput (mean cycles between triggers) | at most 24 | 24 | f6b421e, run 16 sign-off (bench) |
-| Frame-to-trigger latency | at most 96 cycles | 88 | f6b421e, run 16 sign-off (bench) |
+| Throughput (mean cycles between triggers) | at most 24 | 24 | ae68b4d, run 19 sign-off (bench) |
+| Frame-to-trigger latency | at most 96 cycles | 88 | ae68b4d, run 19 sign-off (bench) |
 | Seed lanes | 4 to 8 | 5 | 3f634c4 |
-| Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,024 | f6b421e, run 16 sign-off (size) |
-| RTL line and branch coverage | at least 90% | 99.3% lines, 97.6% branches | f6b421e, run 16 sign-off (coverage) |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | f6b421e, run 16 sign-off (mutants) and `make mutant-proof` in it |
-| Reset hazard check, four-state run (own) | pass | pass, pass | f6b421e, run 16 (`make resets`, `make xcheck`) |
-| Scan shift on the final netlist (own) | pass | pass (seven clk chains of 1,084 or 1,085 flip-flops, one pclk chain of 93) | f6b421e, run 16 |
-| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.3% (133 MHz), 58.3% (138 MHz), **missed** after three attempts (`runs/route_run15.rst`, section 5); 1.49 | f6b421e, run 16 sign-off (placement) |
-| Die area | at most 3,885,200 um2 | 3,885,146 um2 | f6b421e, run 16 sign-off (goals) |
-| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.108 ns (flow and sign-off) | f6b421e, run 16 sign-off |
-| Hold WNS, func and shift, every corner | 0 | met, +0.030 ns worst (fast corner), both revisions | f6b421e, run 16 sign-off |
-| Routed setup WNS at 7.246 ns before the ECO | reported | -0.165 ns (TNS -2.61 ns) | f6b421e, run 16 final stage |
-| Clock pin slew, typical corner | 150 ps | 121.3 ps, both revisions | f6b421e, run 16 sign-off (clocks) |
-| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | 2.930 ns, 0.504 ns, 0.140 ns (133 MHz) and 0.142 ns (138 MHz), met; run 14: skew 0.617 ns, missed | f6b421e, run 16 (`make clock-report`, both revisions) |
-| Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | f6b421e, run 16 sign-off (electrical) |
-| Router rules, antennas | 0, 0 | 0, 0 | f6b421e, run 16 sign-off |
+| Logic cells after synthesis, without buffers and ties | about 40,000 (sign-off bar 62,000) | 40,024 | ae68b4d, run 19 sign-off (size) |
+| RTL line and branch coverage | at least 90% | 99.3% lines, 97.6% branches | ae68b4d, run 19 sign-off (coverage) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30, 20 of 20; the four survivors are proved equivalent by `scripts/mutant_proof.sh` | ae68b4d, run 19 sign-off (mutants) and `make mutant-proof` in it |
+| Reset hazard check, four-state run (own) | pass | pass, pass | ae68b4d, run 19 (`make resets`, `make xcheck`) |
+| Scan shift on the final netlist (own) | pass | pass (seven clk chains of 1,084 or 1,085 flip-flops, one pclk chain of 93) | ae68b4d, run 19 |
+| Utilization, aspect ratio | 53 +- 3%, about 1.5:1 | 53.0% at the floorplan; routed 58.3% (133 MHz), 58.3% (138 MHz), **missed** after three attempts (`runs/route_run15.rst`, section 5); 1.49 | ae68b4d, run 19 sign-off (placement) |
+| Die area | at most 3,885,200 um2 | 3,885,146 um2 | ae68b4d, run 19 sign-off (goals) |
+| Routed setup WNS, slow corner, 7.519 ns | 0 | +0.108 ns (flow and sign-off) | ae68b4d, run 19 sign-off |
+| Hold WNS, func and shift, every corner | 0 | met, +0.030 ns worst (fast corner), both revisions | ae68b4d, run 19 sign-off |
+| Routed setup WNS at 7.246 ns before the ECO | reported | -0.165 ns (TNS -2.61 ns) | ae68b4d, run 19 final stage |
+| Clock pin slew, typical corner | 150 ps | 121.3 ps, both revisions | ae68b4d, run 19 sign-off (clocks) |
+| Clock insertion, skew, SRAMs early (own report, slow corner) | 3.0 ns, 0.6 ns, 0.3 ns | 2.930 ns, 0.504 ns, 0.140 ns (133 MHz) and 0.142 ns (138 MHz), met; run 14: skew 0.617 ns, missed | ae68b4d, run 19 (`make clock-report`, both revisions) |
+| Slew, capacitance, fanout, port buffers | Liberty limits, every port buffered | met | ae68b4d, run 19 sign-off (electrical) |
+| Router rules, antennas | 0, 0 | 0, 0 | ae68b4d, run 19 sign-off |
 | Stricter antenna deck | ratio up to 220 | one net without a diode at 200.06 in both revisions' GDS, within 220 (run 13's: four nets at 200.1 to 200.9) | 546d25e, run 15 GDS |
-| Static IR drop per rail, fed at the chip's strap crossings | 3% | 133 MHz: VSS 1.18%, VDD 0.08%; 138 MHz: VSS 1.23%, VDD 0.09%; current density within the kit's limits (`make current`, 133 MHz) | f6b421e, run 16 sign-off (ir), `make current` |
-| Gate-level runs, equivalence, RTL comparison | pass | pass | f6b421e, run 16 sign-off |
-| Power on the workload, typical corner | reported | 133 MHz: 48.46 mW, of which the clock network 24.76 mW; 138 MHz: 51.03 mW, clock 25.81 mW | f6b421e, run 16 sign-off (power) |
-| LVS | clean | pass, both revisions | f6b421e, run 16 sign-off |
-| DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | f6b421e, run 16 sign-off |
-| NWell rules between back-to-back SRAMs, merged GDS (own wells check) | no marker | none (NW.b, NW.b1, NW.f1), both revisions; the facing NWells are one net (VDD), 2.18 um apart | f6b421e, run 16 GDS (`make wells` by hand at ece980d) |
-| ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3; run 16 repeated the rounds file for file) | f6b421e, run 16 |
+| Static IR drop per rail, fed at the chip's strap crossings | 3% | 133 MHz: VSS 1.18%, VDD 0.08%; 138 MHz: VSS 1.23%, VDD 0.09%; current density within the kit's limits (`make current`, 133 MHz) | ae68b4d, run 19 sign-off (ir), `make current` |
+| Gate-level runs, equivalence, RTL comparison | pass | pass | ae68b4d, run 19 sign-off |
+| Power on the workload, typical corner | reported | 133 MHz: 48.46 mW, of which the clock network 24.76 mW; 138 MHz: 51.03 mW, clock 25.81 mW | ae68b4d, run 19 sign-off (power) |
+| LVS | clean | pass, both revisions | ae68b4d, run 19 sign-off |
+| DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | ae68b4d, run 19 sign-off |
+| NWell rules between back-to-back SRAMs, merged GDS (own wells check) | no marker | none (NW.b, NW.b1, NW.f1), both revisions; the facing NWells are one net (VDD), 2.18 um apart | ae68b4d, run 19 (`make wells` on both GDS) |
+| ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3; runs 16 and 19 gave the same rounds) | ae68b4d, run 19 |
 | CI time | about 20 minutes | 41.5 minutes (2,491 s) at b9c6278, the latest landing with a CI figure (30.3 minutes at 5c18811, 36.3 at 57ecfa6), **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | b9c6278, 5c18811 and 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
 
 **Release 1.0** is commit f6b421e: run 16 built it whole from an empty
