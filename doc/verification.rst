@@ -248,6 +248,14 @@ before the next request rose.
    RESETS case 2 APB reset during a coefficient write: 56 runs, FAIL, coef_words 504 next_access 32
    RESETS FAIL
 
+Run again at commit ac277b7 with the same patch, before and after the
+benches' port connections were shortened to ``.*`` in the next commit,
+the check failed with exit code 1 both times, and case 2 again missed
+32 next accesses. Case 1 failed as well: 180 coefficient words read
+another value than expected, as in case 0. The script prints the first
+30 of the 725 misses, which now all come from cases 0 and 1; why case 1
+passed with this patch when the lines above were taken was not traced.
+
 An acknowledge of the abandoned access itself could not be produced. The
 copies tried are listed below. The runs marked as earlier were made with
 the earlier master, and with more values of the ``presetn`` delay given as
@@ -396,7 +404,9 @@ flow, the 133 MHz sign-off run once its GDS stands, beside the
 revision's repair rounds, and the ECO sign-off run once the revision's
 GDS stands, beside the views and the wells check of both merged GDS
 (section 12) (commit f6b421e, the wells check added after run 16 began;
-in runs 14 and 15 both sign-off runs waited for the revision). After those it runs the scan shift on the 133 MHz
+in runs 14 and 15 both sign-off runs waited for the revision). Run 19
+(commit ae68b4d) ran every part, the wells check among them, from an
+empty build folder in 2 hours 56 minutes. After those it runs the scan shift on the 133 MHz
 final netlist, the clock report on each revision's final database with
 its slow-corner extraction (``6_final_slow.spef``; the ECO revision's
 report goes to its own ``reports/``), the current check and the clock
@@ -721,6 +731,8 @@ On run 15's merged GDS of both revisions the table ran in 19 and 17
 minutes on one core each and marked nothing (NW.b, NW.b1, NW.f1: 0); the
 facing NWells stand 2.18 um apart, above NW.b's 0.62 um. The macros
 therefore need no more space. Run 16's GDS are listed in its record.
+In run 19, ``make signoff`` ran the check on both merged GDS, and it
+marked nothing.
 
 12.3 Failure on a close pair
 ----------------------------

@@ -47,34 +47,7 @@ module ztf_xcheck_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  ztf_engine dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .seg_data    (seg_data),
-    .seg_frame   (seg_frame),
-    .trig_valid  (trig_valid),
-    .trig_bits   (trig_bits),
-    .acc_valid   (acc_valid),
-    .acc_ready   (acc_ready),
-    .rd_data     (rd_data),
-    .rd_valid    (rd_valid),
-    .rd_last     (rd_last),
-    .rd_ready    (rd_ready),
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .apb_paddr   (apb_paddr),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  ztf_engine dut (.*);
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
   always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
