@@ -253,8 +253,9 @@ benches' port connections were shortened to ``.*`` in the next commit,
 the check failed with exit code 1 both times, and case 2 again missed
 32 next accesses. Case 1 failed as well: 180 coefficient words read
 another value than expected, as in case 0. The script prints the first
-30 of the 725 misses, which now all come from cases 0 and 1; why case 1
-passed with this patch when the lines above were taken was not traced.
+30 of the 725 misses, which now all come from cases 0 and 1. The lines
+above, taken at commit 7e17fe2, hold no line for case 1, so whether it
+failed then is not known.
 
 An acknowledge of the abandoned access itself could not be produced. The
 copies tried are listed below. The runs marked as earlier were made with
