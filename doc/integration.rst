@@ -20,13 +20,16 @@ The block ships in two revisions with the same outline, pins, macros, power
 grid and clock tree. The 133 MHz revision runs ``clk`` at 7.519 ns. The
 138 MHz revision is the same database after timing ECO rounds, and runs
 ``clk`` at 7.246 ns. Both are delivered with the views of section 2.
-In release 1.0 both revisions pass the block's sign-off; the block's
-routed utilization, 58.3%, misses its own target of 53 +- 3%, which does
-not change what the chip receives. Release 1.0 was built whole from an
-empty build folder in run 16 (commit f6b421e, ``runs/route_run16.rst``),
-whose databases, netlists and views equal those of run 15 (commit
-546d25e, ``runs/route_run15.rst``); the figures below name run 15, and
-hold for run 16 unchanged.
+In release 1.1 (commit c8f0c4f) both revisions pass the block's
+sign-off; the block's routed utilization, 58.3%, misses its own target
+of 53 +- 3%, which does not change what the chip receives. Its
+databases and views were built whole from an empty build folder in run
+19 (commit ae68b4d, ``runs/route_run19.rst``), whose sign-off figures
+equal those of runs 15 and 16 (release 1.0, commit f6b421e). The
+figures below name run 15. Run 19's check of the views reads the same
+where it was compared: 466 port checks a corner, none outside
+0.010 ns, the largest difference 1.4 ps, and the least hold margin
+0.056 ns on ``seg_data[109]``.
 
 2 Hand-off Views
 ================

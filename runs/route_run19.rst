@@ -154,7 +154,30 @@ therefore exited 2. The layout picture of run 19's final DEF
 ``runs/layout_routed_run15.png``. The verdict lines, the own checks'
 lines and the release runs are in ``runs/run19_make_signoff_excerpt.txt``.
 
-5 Misses and Next
+5 Release Runs
+==============
+
+After ``make signoff``, the clone was moved to commit c8f0c4f, whose
+flow differs from ae68b4d's only by the shared legalisation of section
+3, and ``signoff run --release`` ran on both configurations side by side
+(seven cores each, each with its own ``--out``), on run 19's databases
+and the committed ``runs/signoff.csv``, from 04:12 to 04:33:
+
+.. code-block:: text
+
+   signoff/ztf_engine.toml --release
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  drc          3 of 3 items passed, 1146 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ztf_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff/ztf_engine_eco.toml --release
+   SIGNOFF PASS ztf_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff/pending`` held the project's own rows ``utilization`` and
+``ci-time`` at that commit; the release runs neither printed nor judged
+them. Commit c8f0c4f is release 1.1 (tag v1.1).
+
+6 Misses and Next
 =================
 
 - **Utilization** (58.3% against 53 +- 3%) and **CI time** (41.5

@@ -69,23 +69,28 @@ The clock trunk's non-default rule was tried in run 17 and is kept out
 | ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3; runs 16 and 19 gave the same rounds) | ae68b4d, run 19 |
 | CI time | about 20 minutes | 41.5 minutes (2,491 s) at b9c6278, the latest landing with a CI figure (30.3 minutes at 5c18811, 36.3 at 57ecfa6), **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); 35.8 minutes in a local clean clone at 6dcc1e7; 19.6 minutes (1,176 s) at 8315074 | b9c6278, 5c18811 and 57ecfa6, CI; 6dcc1e7, local `.ci/run` |
 
-**Release 1.0** is commit f6b421e: run 16 built it whole from an empty
-build folder by one `make signoff`. The files that its stages read are
-those of commit 546d25e (tag v1.0), whose run 15 had reused run 14's
-stages; f6b421e changed only the order in which `make signoff` starts
-its parts. Both revisions are signed off by the sign-off command
-(SIGNOFF PASS in that `make signoff`), with their views
-(`doc/integration.rst`). **The design as a whole is not signed off**,
-since two targets are missed: routed utilization is 58.3% against
-53 +- 3% (three attempts, `runs/route_run15.rst`, section 5), so the own
-target check and with it `make signoff` fail, and CI took 36 minutes
-against the aim of about 20 (three attempts in `runs/route_run16.rst`,
-section 5.3, and `runs/route_run17.rst`, section 4). Both stand in
-`signoff/pending` as the project's own rows (keys `utilization` and
-`ci-time`), which the sign-off command prints and does not judge. `signoff run --release` on run 16's databases then gave SIGNOFF PASS
-for both configurations (30 and 31 checks passed, the record among them;
-its DRC leaves out the kit's extra rules for a design of over 10,000
-cells, which the runs of `make signoff` had run and passed).
+**Release 1.1** is commit c8f0c4f (tag v1.1), with run 19's databases
+and views. Run 19 built commit ae68b4d whole from an empty build folder
+by one `make signoff`; c8f0c4f adds the shared legalisation of 9b0f7d9,
+which was shown to give the same databases byte for byte, the CI
+script's install step and records.
+Both revisions are signed off by the sign-off command (SIGNOFF PASS in
+that `make signoff`), with their views (`doc/integration.rst`).
+`signoff run --release` in a checkout of c8f0c4f on run 19's databases
+then gave SIGNOFF PASS for both configurations (30 and 31 checks
+passed, the record among them; its DRC leaves out the kit's extra
+rules for a design of over 10,000 cells, which the runs of `make
+signoff` had run and passed). **The design as a whole is not signed
+off**, since two targets are missed: routed utilization is 58.3%
+against 53 +- 3% (three attempts, `runs/route_run15.rst`, section 5), so
+the own target check and with it `make signoff` fail, and CI took 41.5
+minutes against the aim of about 20 (three attempts in
+`runs/route_run16.rst`, section 5.3, and `runs/route_run17.rst`,
+section 4). Both stand in `signoff/pending` as the project's own rows
+(keys `utilization` and `ci-time`), which the sign-off command neither
+prints nor judges. Release 1.0 (commit f6b421e, run 16; stage inputs of
+546d25e, tag v1.0) gave the same figures; release 1.1 differs from it
+in the flow's shared routing and legalisation steps only.
 
 The RTL is frozen at commit d8858e4 (specification, section 10), which
 moved the fitter's coefficient select behind the product clock gate
