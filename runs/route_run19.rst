@@ -104,9 +104,11 @@ build folder, taken when its routed database stood, was given to
 the routed database (unchanged stamps) and ran the three repair rounds
 and the skew stage again (02:01 to 02:58). Each of the four databases
 (``eco.odb``, ``eco2.odb``, ``eco3.odb``, ``skew.odb``) and each of
-their reports came out byte for byte equal to run 19's. The 138 MHz
-revision's rounds, which call the same procedures, were not run again
-at the new commit in this check.
+their reports came out byte for byte equal to run 19's. ``make
+eco-revision THREADS=8`` then built the 133 MHz final database and the
+138 MHz revision's four rounds in the same folder (03:01 to 03:45, at
+low priority beside run 19): both final databases, the four rounds'
+databases and every round report equal run 19's byte for byte.
 
 4 Sign-off and Own Checks
 =========================
