@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/hold_cells.tcl
 
 load_stage $::env(INPUT)
 load_constraints
@@ -744,13 +745,7 @@ write_db [file rootname $::env(OUTPUT)]_tree.odb
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set hold_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        dict set hold_cells [$inst getName] [[$inst getMaster] getName]
-        $inst setDoNotTouch 0
-    }
-}
+set hold_cells [release_hold_cells $block]
 
 # One tie cell drove each constant to over a thousand SRAM test pins,
 # so every tied pin gets its own tie cell beside it.
@@ -767,13 +762,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
-dict for {name master} $hold_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-        error "cts: hold cell $name was removed or resized"
-    }
-    $inst setDoNotTouch 1
-}
+hold_cells_again $block $hold_cells cts
 
 # ================================================================== reports
 set_case_analysis 0 [get_ports scan_en]

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/hold_cells.tcl
 
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
@@ -57,13 +58,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set hold_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        dict set hold_cells [$inst getName] [[$inst getMaster] getName]
-        $inst setDoNotTouch 0
-    }
-}
+set hold_cells [release_hold_cells $block]
 
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -repair_tns 50 -max_iterations 600
 
@@ -72,13 +67,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 global_connect
 
-dict for {name master} $hold_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-        error "global_route: hold cell $name was removed or resized"
-    }
-    $inst setDoNotTouch 1
-}
+hold_cells_again $block $hold_cells global_route
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/hold_cells.tcl
 
 load_stage $::env(INPUT)
 load_constraints
@@ -18,13 +19,7 @@ unset_case_analysis [get_ports test_mode]
 # the wrappers' hold cells are released while this stage buffers and
 # resizes, and held again at its end once each is found unchanged.
 set block [ord::get_db_block]
-set hold_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-        dict set hold_cells [$inst getName] [[$inst getMaster] getName]
-        $inst setDoNotTouch 0
-    }
-}
+set hold_cells [release_hold_cells $block]
 
 # ================================================================== global placement
 set density 0.60
@@ -117,13 +112,7 @@ global_connect
 
 release_reset_trees
 
-dict for {name master} $hold_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-        error "place: hold cell $name was removed or resized"
-    }
-    $inst setDoNotTouch 1
-}
+hold_cells_again $block $hold_cells place
 
 # ================================================================== reports
 set_case_analysis 0 [get_ports scan_en]
