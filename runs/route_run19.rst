@@ -90,7 +90,7 @@ final: design area                          not read    2,192,842 um2
 
 The final design area is run 16's (run table, row 16).
 
-3 Shared Legalisation, Checked on Run 19's Database
+3 Shared Procedures, Checked on Run 19's Databases
 ===================================================
 
 The repair rounds (``eco.tcl``) and the clock skew stage
@@ -109,6 +109,17 @@ eco-revision THREADS=8`` then built the 133 MHz final database and the
 138 MHz revision's four rounds in the same folder (03:01 to 03:45, at
 low priority beside run 19): both final databases, the four rounds'
 databases and every round report equal run 19's byte for byte.
+
+Commit 42df09a did the same for the release and hold of the wrappers'
+hold cells, which placement, the tree stage and global route each
+repeated (``flow/scripts/hold_cells.tcl``). ``make grt THREADS=8`` in
+that folder ran the three stages again from run 19's grid database
+(04:23 to 04:51, beside the release runs of section 5): their databases
+(``placed.odb``, ``cts_tree.odb``, ``cts.odb``, ``grt.odb``) and reports
+equal run 19's byte for byte. Since every stage's stamp hashes its
+inputs' content, ``make eco-revision`` then kept every later stage of
+both revisions and ran no stage. The flow at 42df09a therefore gives
+run 19's databases.
 
 4 Sign-off and Own Checks
 =========================

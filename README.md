@@ -36,7 +36,9 @@ stage, which now calls the routing steps that the repair rounds share
 the repair rounds' and the skew stage's legalisation into one file;
 run again on run 19's routed database, the three repair rounds, the
 skew stage, the revision's four rounds and both final databases came
-out byte for byte as in run 19 (`runs/route_run19.rst`, section 3).
+out byte for byte as in run 19, and so did placement, the tree stage
+and global route after commit 42df09a shared their hold-cell steps
+(`runs/route_run19.rst`, section 3).
 The clock trunk's non-default rule was tried in run 17 and is kept out
 (`runs/route_run17.rst`, `runs/route_run18.rst`, section 4).
 
