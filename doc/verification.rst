@@ -669,6 +669,14 @@ minutes (``runs/route_run18.rst``, section 5). The stage stays as it
 was, and CI time stays a listed miss: 41.5 minutes at b9c6278, 36 at
 57ecfa6.
 
+``.ci/run`` in a clean clone of commit 54bd3d9 with an empty HOME, on
+the 15-core machine that ran run 19, passed in 22 minutes 16 seconds
+(1,336 s). The function half ended after about 9 minutes; synthesis to
+the power grid took 2 minutes, placement 19.3 minutes at four threads
+and the early sign-off one minute. The same machine ran run 19's stages
+in about half of run 18's time, so this figure says more about the
+machine than about the flow; CI's own figure is the one that counts.
+
 11 RTL Assertion
 ================
 
