@@ -69,7 +69,7 @@ The clock trunk's non-default rule was tried in run 17 and is kept out
 | DRC (kit deck) | clean | pass, both revisions (SRAMs as black boxes, density not checked) | ae68b4d, run 19 sign-off |
 | NWell rules between back-to-back SRAMs, merged GDS (own wells check) | no marker | none (NW.b, NW.b1, NW.f1), both revisions; the facing NWells are one net (VDD), 2.18 um apart | ae68b4d, run 19 (`make wells` on both GDS) |
 | ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.165 to +0.033 ns setup, hold +0.030 ns; 115 cells added or moved, 0.21% of the frozen database's standard cells (`runs/route_run15.rst`, section 3; runs 16 and 19 gave the same rounds) | ae68b4d, run 19 |
-| CI time | about 20 minutes | 41.5 minutes (2,491 s) at b9c6278, the latest landing with a CI figure (30.3 minutes at 5c18811, 36.3 at 57ecfa6), **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); local clean clones with an empty HOME: 22.3 minutes (1,336 s) at 54bd3d9 on the machine of run 19, whose flow stages ran about twice as fast as run 18's, and 35.8 minutes at 6dcc1e7; 19.6 minutes (1,176 s) in CI at 8315074 | b9c6278, 5c18811 and 57ecfa6, CI; 54bd3d9 and 6dcc1e7, local `.ci/run` |
+| CI time | about 20 minutes | 41.5 minutes (2,491 s) in CI at b9c6278, the latest landing with a CI figure (36.3 at 57ecfa6), **missed** after three attempts at the placement stage (`runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4); 22.3 minutes (1,336 s) for `.ci/run` in a clean clone at 54bd3d9 on the machine of run 19, which ran the flow about twice as fast as run 18's | b9c6278 and 57ecfa6, CI; 54bd3d9, local `.ci/run` |
 
 **Release 1.1** is commit c8f0c4f (tag v1.1), with run 19's databases
 and views. Run 19 built commit ae68b4d whole from an empty build folder
