@@ -22,7 +22,7 @@ but the target check's utilization, a listed miss.
 ===========
 
 Eight threads for the flow, three jobs of make. The stages took about
-half their time in run 18. This session's machine has 15 cores (Xeon
+half their time in run 18. The machine of run 19 has 15 cores (Xeon
 at 2.60 GHz); run 18's processor was not recorded. From 02:01 to 02:58
 a second flow ran beside it at eight threads (section 3).
 
