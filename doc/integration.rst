@@ -198,7 +198,8 @@ clk    7.519       40 ns     chip clock pad and root driver, north-east
 pclk   20          40 ns     chip APB clock
 =====  ==========  ========  ======================================
 
-The ECO revision runs ``clk`` at 7.246 ns with the same pins and outline.
+``pclk`` may stop between accesses while both resets are high. The ECO
+revision runs ``clk`` at 7.246 ns with the same pins and outline.
 The insertion delay from the ``clk`` pin to every register and macro clock
 pin must be at most 3.0 ns, with a skew of at most 0.6 ns at the slow
 corner, so that both engines of an ASIC can be balanced from one root.
@@ -331,14 +332,16 @@ low, and ``E1`` the first at which it is sampled high again. The engine is
 in reset from edge ``E0 + 1`` until edge ``E1 + 1``. ``clk`` must run while
 ``rst_n`` is low, and ``rst_n`` must stay low for at least 60 ns (three
 ``pclk`` periods), so that the APB interface sees the engine reset. A frame
-is taken from edge ``E1 + 2``, and ``acc_ready`` can rise from that edge.
+is taken from edge ``E1 + 2``, and ``acc_ready`` is first sampled high at
+edge ``E1 + 3``.
 During the reset ``trig_valid``, ``acc_ready`` and ``rd_valid`` are low.
 
 The APB interface is in reset from edge ``P0 + 1`` to edge ``P1 + 1`` of
 ``pclk``, defined in the same way for ``presetn``, and ``pclk`` must run
 while ``presetn`` is low. After an APB reset the interface starts no access
 before edge ``P1 + 17``. An access that starts earlier waits with
-``apb_pready`` low.
+``apb_pready`` low, except that one that meets the engine in reset ends at
+once with ``apb_pslverr`` high and no effect.
 
 At power-up both resets are held low until both clocks run. They may then
 be released in either order, since each reset acts on its own domain.

@@ -15,36 +15,36 @@ every input is captured by a register without logic in front of it, except
 ``rd_ready``, which enables the load of the ``rd_`` output registers
 directly. Port timing is in the integration notes.
 
-======================  =====  =====  =====  =====================================
-Port                    Dir    Width  Clock  Function
-======================  =====  =====  =====  =====================================
-clk                     in     1             engine clock
-rst_n                   in     1      async  engine reset, active low
-seg_data                in     112    clk    eight segments per beat
-seg_frame               in     1      clk    high with beat 0 of an event
-trig_valid              out    1      clk    one pulse per accepted event
-trig_bits               out    4      clk    trigger bits, zero when not valid
-acc_valid               in     1      clk    Level-1 accept offered
-acc_ready               out    1      clk    accept can be taken
-rd_data                 out    32     clk    record word
-rd_valid                out    1      clk    word valid
-rd_last                 out    1      clk    last word of a record
-rd_ready                in     1      clk    sink takes the word
-pclk                    in     1             APB clock
-presetn                 in     1      async  APB interface reset, active low
-apb_paddr               in     12     pclk   byte address
-apb_psel                in     1      pclk   select
-apb_penable             in     1      pclk   access phase
-apb_pwrite              in     1      pclk   write
-apb_pwdata              in     32     pclk   write data
-apb_prdata              out    32     pclk   read data
-apb_pready              out    1      pclk   access ends
-apb_pslverr             out    1      pclk   access failed
-scan_en                 in     1      static scan shift enable
-test_mode               in     1      static reset bypass for test
-scan_in                 in     8      clk    scan chain inputs (chain 7 on pclk)
-scan_out                out    8      clk    scan chain outputs (chain 7 on pclk)
-======================  =====  =====  =====  =====================================
+======================  =====  =====  ======  =====================================
+Port                    Dir    Width  Clock   Function
+======================  =====  =====  ======  =====================================
+clk                     in     1              engine clock
+rst_n                   in     1      async   engine reset, active low
+seg_data                in     112    clk     eight segments per beat
+seg_frame               in     1      clk     high with beat 0 of an event
+trig_valid              out    1      clk     one pulse per accepted event
+trig_bits               out    4      clk     trigger bits, zero when not valid
+acc_valid               in     1      clk     Level-1 accept offered
+acc_ready               out    1      clk     accept can be taken
+rd_data                 out    32     clk     record word
+rd_valid                out    1      clk     word valid
+rd_last                 out    1      clk     last word of a record
+rd_ready                in     1      clk     sink takes the word
+pclk                    in     1              APB clock
+presetn                 in     1      async   APB interface reset, active low
+apb_paddr               in     12     pclk    byte address
+apb_psel                in     1      pclk    select
+apb_penable             in     1      pclk    access phase
+apb_pwrite              in     1      pclk    write
+apb_pwdata              in     32     pclk    write data
+apb_prdata              out    32     pclk    read data
+apb_pready              out    1      pclk    access ends
+apb_pslverr             out    1      pclk    access failed
+scan_en                 in     1      static  scan shift enable
+test_mode               in     1      static  reset bypass for test
+scan_in                 in     8      clk     scan chain inputs (chain 7 on pclk)
+scan_out                out    8      clk     scan chain outputs (chain 7 on pclk)
+======================  =====  =====  ======  =====================================
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan
 shift mode both are 1, the two reset synchronizers are bypassed, and the
@@ -82,12 +82,13 @@ Note that a fifth accept offered while four are pending is not taken:
 ----------
 
 The registers are reached over APB (AMBA 3, with ``PREADY`` and
-``PSLVERR``). ``apb_paddr[1:0]`` is ignored. Every access takes wait states,
-because it crosses to the ``clk`` domain and back. The interface serves one
-access at a time, in order. It takes the address, direction and write data
-at the rising edge of ``pclk`` at which it starts the access, the first
-with ``apb_psel`` high once it is free (section 4.2), and ignores later
-changes on them within the same access.
+``PSLVERR``). ``apb_paddr[1:0]`` is ignored. Every access that reaches the
+engine takes wait states, because it crosses to the ``clk`` domain and back.
+One that meets the engine in reset can end without a wait state (section
+4.1). The interface serves one access at a time, in order. It takes the
+address, direction and write data at the rising edge of ``pclk`` at which
+it starts the access, the first with ``apb_psel`` high once it is free
+(section 4.2), and ignores later changes on them within the same access.
 
 An access ends with ``apb_pslverr`` high, no effect and read data 0 when the
 address is not in the map below, or when the engine is in reset (section 4).
@@ -105,10 +106,13 @@ Offset   Name          Type  Reset        Fields
                                           [31:16] 0x5A54
 0x004    STATUS        RO    0x00000000   [7:0] next event number,
                                           [10:8] pending accepts (0 to 4),
-                                          up to three cycles behind the pins
+                                          each field up to three cycles
+                                          behind the pins
 0x008    FRAME_ERRORS  RW    0x00000000   [15:0] framing errors since the
-                                          last clear, saturating at 0xFFFF;
-                                          any write clears it
+                                          last clear, saturating at 0xFFFF,
+                                          up to three cycles behind the
+                                          pins; any write clears it in one
+                                          cycle of the access
 0x00C    OFFSET        RW    0x00000007   [7:0] capture offset, clamped to
                                           7 to ``OFFSET_MAX``
 0x010    Z0_WINDOW     RW    0x0064039C   [9:0] ``z0_lo`` (-100),
@@ -135,7 +139,8 @@ w      Contents
 3      ``CF1[e]`` bits [63:32]
 =====  =======================
 
-A coefficient write changes only its own 32 bits. A coefficient access
+A coefficient write changes only its own 32 bits. Every bit of a
+coefficient word reads back as written. A coefficient access
 waits for a cycle in which the fitter does not read, and every fit uses
 either the old or the new value of each word written during it.
 
@@ -154,9 +159,9 @@ be the first rising edge of ``clk`` at which ``rst_n`` is sampled low, and
 from edge ``E0 + 1`` until edge ``E1 + 1``: its registers are cleared just
 after ``E0 + 1``, and inputs sampled at that edge are lost with the rest of
 the engine's state. A frame sampled at edge ``E1 + 2`` or later is taken,
-and ``acc_ready`` can rise from edge ``E1 + 2``. ``clk`` must run while
-``rst_n`` is low, and ``rst_n`` must stay low for at least 60 ns (three
-``pclk`` periods), so that the APB interface sees the reset.
+and ``acc_ready`` is first sampled high at edge ``E1 + 3``. ``clk`` must
+run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 60 ns
+(three ``pclk`` periods), so that the APB interface sees the reset.
 
 An engine reset clears every event in flight, the accept queue, the stream,
 the event count, the frame error count and the register file, which
@@ -195,7 +200,9 @@ An access in progress at an APB reset is abandoned, and a write in it may
 or may not take effect. After the reset the interface starts no access
 before edge ``P1 + 17``, so that the ``clk`` side can finish the abandoned
 request. An access whose ``apb_psel`` is high before then waits, with
-``apb_pready`` low, and is then served.
+``apb_pready`` low, and is then served, except that one that meets the
+engine in reset ends at once with ``apb_pslverr`` high and no effect
+(section 4.1).
 
 5 Conflicts
 ===========

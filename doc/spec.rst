@@ -3,9 +3,9 @@
 .. Engine specification: function, arithmetic and timing
 .. ===========================================================================
 
-===================================================
+====================================================
 ztf_engine: Level-1 z-Vertex Track Finder and Fitter
-===================================================
+====================================================
 
 1 Design
 ========
@@ -161,8 +161,8 @@ and the residual of a valid segment is ``r = |delta - centre(s)|``,
 saturated at 255. Invalid segments are no candidates.
 
 Within a beat the segment with the smallest residual is the beat's best,
-and the lowest slot wins a tie. The first beat of a superlayer sets the held
-best. A later beat of the same superlayer replaces it only when its best
+and the lowest slot wins a tie. The first beat of a superlayer that has a
+valid segment sets the held best. A later beat of the same superlayer replaces it only when its best
 residual is strictly smaller, so the earlier beat wins a tie.
 
 At the last beat of the superlayer, the superlayer is hit when a best
@@ -230,8 +230,8 @@ For the curvature, the axial superlayers other than the seed's own
 (A1, A4, and A10 for an A7 seed or A7 for an A10 seed) contribute
 ``x(s) * 2^(3 - L(s))`` when hit, ``v`` is the sum of those contributions,
 ``n`` is the number of them that are hit (0 to 3), and ``K`` is 0, 64, 32 and
-21 for ``n`` of 0, 1, 2 and 3. The curvature is thus the mean axial
-deflection in eighths of a curvature bin.
+21 for ``n`` of 0, 1, 2 and 3. The curvature is thus close to the mean
+axial deflection in eighths of a curvature bin.
 
 4.4 Track result
 ----------------
@@ -253,7 +253,8 @@ Bits       Field      Format
 ==========
 
 Every track is tested against the windows in the registers ``Z0_WINDOW``,
-``CURV_CUTS`` and ``MIN_HITS``. A track qualifies when its hit map is not
+``CURV_CUTS`` and ``MIN_HITS``, as they stand when the track is decided, so
+a write during an event can apply to only some of its tracks. A track qualifies when its hit map is not
 zero and has at least ``MIN_HITS`` bits set. For a qualifying track the
 following terms are formed, where ``|curvature|`` is taken as an unsigned
 value from 0 to 128.
@@ -295,18 +296,18 @@ outputs equals the spacing of the accepted frames.
 The internal schedule below is informative and counts cycles from edge
 ``T``. Only ``LATENCY`` is seen at the ports.
 
-=============================================  ================
-Step                                           Done by cycle
-=============================================  ================
-port register and framing                      2
-seeds captured                                 4
-matrix filled (18 beats)                       25
-peak                                           31
-nearest-segment pass (18 reads from the store) 55
-fit of all tracks (one every 2 cycles)         55 + 2 LANES + 12
-decision and record write                      below 85
-trigger output after fixed delay               88
-=============================================  ================
+==============================================  ================
+Step                                            Done by cycle
+==============================================  ================
+port register and framing                       2
+seeds captured                                  4
+matrix filled (18 beats)                        25
+peak                                            31
+nearest-segment pass (18 reads from the store)  55
+fit of all tracks (one every 2 cycles)          55 + 2 LANES + 12
+decision and record write                       below 85
+trigger output after fixed delay                88
+==============================================  ================
 
 7 Readout
 =========
