@@ -191,7 +191,8 @@ above 10,000 cells, which run 21's ``make signoff`` ran and passed.
   20 minutes. The row stays in ``signoff/pending``. ``.ci/run`` in a
   clean clone of commit 86eb8b1 with an empty HOME passed on this
   machine in 24 minutes 15 seconds (21:16 to 21:40), the floorplan
-  check of its placed database included.
+  check of its placed database included. CI on commit c367700, which
+  landed with this record, passed in 1,619 s (27.0 minutes).
 - A whole ``make signoff`` now takes about 3 hours, against 2 hours
   23 minutes for run 20's first invocation.
 - The round equivalence ran after ``make signoff``, not inside it; from

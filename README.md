@@ -80,7 +80,7 @@ is kept out (`runs/route_run17.rst`, `runs/route_run18.rst`, section 4).
 | NWell rules between back-to-back SRAMs, merged GDS (own wells check) | no marker | none (NW.b, NW.b1, NW.f1), both revisions; the facing NWells are one net (VDD), 2.18 um apart | e7a4e66, run 21 (`make wells` on both GDS) |
 | ECO revision at 138 MHz | passes sign-off within 4% | SIGNOFF PASS: four ECO rounds took 7.246 ns from -0.220 to +0.072 ns setup, hold +0.030 ns; 90 cells added or moved, 0.17% of the frozen database's 52,438 placed cells (`make targets`) | e7a4e66, run 21 |
 | ECO rounds proved equivalent to the frozen netlist (own) | each round | rounds 1 to 4 and the final database equivalent to the 133 MHz netlist, 58 to 62 s each; `make eco-equiv-test` fails a NAND2 turned NOR2 and a removed register | 8a67b78, `make eco-equiv` on run 21's databases |
-| CI time | about 20 minutes | 25.2 minutes (1,510 s) in CI at 5d18710, the latest CI figure, which stopped on the floorplan check that e7a4e66 mends (`.ci/run` in a clean clone of 86eb8b1 with an empty HOME then passed on this machine in 24 min 15 s, the floorplan check included); 22.3 minutes (1,340 s) at 0088d12, 41.5 at b9c6278 and 36.3 at 57ecfa6 before; above the aim, so the row stays in `signoff/pending` (three attempts at the placement stage: `runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4) | 5d18710, 0088d12, b9c6278 and 57ecfa6, CI |
+| CI time | about 20 minutes | 27.0 minutes (1,619 s) in CI at c367700, the latest CI figure, which passed with the floorplan check of the placed database; 25.2 minutes (1,510 s) at 5d18710, which stopped on that check, 22.3 (1,340 s) at 0088d12, 41.5 at b9c6278 and 36.3 at 57ecfa6 before; above the aim, so the row stays in `signoff/pending` (three attempts at the placement stage: `runs/route_run16.rst`, section 5.3; `runs/route_run17.rst`, section 4) | c367700, 5d18710, 0088d12, b9c6278 and 57ecfa6, CI |
 
 **Release 1.2** is commit 0ade089 (tag v1.2), which added run 21's record,
 with run 21's databases and views. Run 21 built commit e7a4e66 whole
@@ -139,8 +139,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-
 and eight-lane simulation, the four-state run and the reset hazard check,
 and beside them the flow through placement, the floorplan check and
 `signoff run --early` on the placed database, four threads each. The
-latest CI figure is 25.2 minutes (1,510 s, commit 5d18710, which failed
-on the floorplan check), against the aim of about 20. Placement takes
+latest CI figure is 27.0 minutes (1,619 s, commit c367700, passed),
+against the aim of about 20. Placement takes
 most of it: its two global
 placements and its repair steps, which run on about one core. The
 three attempts to shorten it, and why each was kept out, are in
